@@ -1,0 +1,640 @@
+LORCA-DFA scan engine
+=====================
+
+LORCA-DFA scans payload bytes against a DFA whose transitions are stored as
+ternary rules. Payload arrives from the parser on a 64-bit AXI4-Stream at the
+west edge. A dispatcher deals each stream's bytes to ``LANES`` walk lanes. Each
+lane resolves one byte per cycle and interleaves six streams, because a
+stream's next byte can only start once its previous byte has produced the next
+state. Per-byte transition results leave on one valid/ready link per lane at
+the east edge. An accepting transition queues a read of the shared match-list
+SRAMs, which sends one match report on its own link. An APB port on its own
+clock loads the rule memories and reads status. A March C- BIST covers every
+SRAM, and the block has full scan.
+
+The design is one flat level in ASAP7 at 1.0 GHz. ``LANES`` is the sizing
+parameter (planned 4, accepted 3 to 5). At ``LANES`` = 4 the block has 18 SRAM
+macros and sustains 4 bytes per cycle (32 Gb/s) with 24 active streams.
+
+The ports, registers and the outcome of every request that can meet another
+are specified in the interface notes (``doc/interface.rst``). This document
+gives the structure that the RTL, the reference model and the floorplan follow.
+
+Parameters
+----------
+
+=================  =======  =================================================
+Name               Value    Meaning
+=================  =======  =================================================
+``LANES``          4        walk lanes (3 to 5 accepted)
+``SLOTS``          6        stream contexts in a lane, equal to the loop length
+``TAGS``           64       stream tags (``s_axis_tid`` is 6 bits)
+``RW``             26       transition result width
+``MW``             143      match report width
+``BEAT_QUEUE``     2        beats queued in a slot
+``RESULT_DEPTH``   12       result FIFO entries at the east edge, one a lane
+``RESULT_CREDITS`` 12       result credits a lane holds
+``MATCH_DEPTH``    16       match queue entries, one queue a lane
+``MATCH_CREDITS``  15       match credits a lane holds (one entry kept for a marker)
+``PASS_LIMIT``     8        beats that may pass a waiting ingress beat
+=================  =======  =================================================
+
+Clocks and resets
+-----------------
+
+=========  ========  ==================================================
+Clock      Period    Registers
+=========  ========  ==================================================
+``clk``    1.0 ns    everything but the APB slave (5.0 ns in scan shift)
+``pclk``   10 ns     ``apb_slave`` and the APB side of the handshake
+=========  ========  ==================================================
+
+The two clocks are asynchronous. The only crossings are the four-phase
+request/acknowledge handshake between ``apb_slave`` and ``apb_bridge`` and the
+core reset flag that the APB side reads. Each crossing goes through a
+``sync_2ff``. The request holds address, write data and direction stable until
+the acknowledge returns, and the acknowledge holds read data and the error flag
+stable until the request falls, so those buses are sampled without a
+synchronizer.
+
+ASAP7 scan flops have no reset pin, so every register reset is synchronous.
+Each reset pin passes through a ``reset_sync`` (two flops) on its own clock.
+The core's internal reset is stretched by a counter to 64 ``clk`` cycles after
+the synchronized release, which is more than four ``pclk`` periods, so the APB
+side always sees a core reset. A clock must run while its reset is asserted.
+In ``scan_mode`` both synchronizers are bypassed and the reset pins drive the
+internal resets directly, and the APB domain is clocked from ``clk`` through
+``clock_mux``.
+
+Every clock gate (``clock_gate``, an ICG with its test enable on ``scan_en``)
+has the synchronized reset in its enable, so gated registers take their reset.
+
+Sign-off modes
+~~~~~~~~~~~~~~
+
+=========  ==========================  ====================================
+Mode       Clocks                      Case analysis
+=========  ==========================  ====================================
+func       ``clk`` 1.0 ns,             ``scan_en`` = 0, ``scan_mode`` = 0.
+           ``pclk`` 10 ns              The BIST select stays live.
+bist       as func                     as func, BIST select = 1
+shift      ``clk`` 5.0 ns, also        ``scan_mode`` = 1, ``scan_en`` free,
+           clocking the APB domain     so shift and capture are both timed
+=========  ==========================  ====================================
+
+Uncertainty is 30 ps for setup and 10 ps for hold in every mode, with 5% OCV
+on cells and nets and 10% on the SRAM macros, whose view is typical only.
+Setup is signed off at SS 0.63 V 100 C and hold at SS and FF. Crossings between
+``clk`` and ``pclk`` carry a ``set_max_delay`` of one ``clk`` period without
+clock latency, and no hold check. The flow closes with one SDC in which
+``scan_en`` is free and the two inputs of the test clock mux are physically
+exclusive at its output, so the APB ports stay timed on ``pclk`` alone.
+
+Units
+-----
+
+=====================  ======  ==================================================
+Unit                   Clock   Contents
+=====================  ======  ==================================================
+``dfa_lane``           clk     six slot contexts, issue select, the walk loop,
+                               credits, token execution
+``lane_tree``          clk     three-level decision subtree, leaf address
+``lane_match``         clk     four ternary compares, priority select,
+                               next-state mux
+``dispatcher``         clk     ingress buffer, stream table, slot binding,
+                               beat delivery
+``match_engine``       clk     match queues, round-robin arbiter, match-list
+                               read and write, report buffer
+``result_egress``      clk     mid-die result register, result FIFOs at the east
+                               edge, credit return
+``apb_slave``          pclk    APB protocol, request side of the handshake
+``apb_bridge``         clk     acknowledge side of the handshake
+``ctrl_regs``          clk     registers, counters, rule staging and tokens
+``mbist_ctrl``         clk     March C- sequencer, command broadcast, status
+``mbist_collar``       clk     command register, expected data, compare, sticky
+                               fail bit (one a macro, inside its wrapper)
+``sram_256x32``,       clk     macro, collar, BIST input mux, scan bypass
+``sram_256x64``,
+``sram_256x128``
+``clock_gate``,                ICG with test enable, two-flop synchronizer,
+``sync_2ff``,                  reset synchronizer with stretch and scan bypass,
+``reset_sync``,                test clock select
+``clock_mux``
+``lorca_dfa``                  top: instances and wiring only
+=====================  ======  ==================================================
+
+Memories
+--------
+
+=========== =================== ============= ========== =================================
+Macro       Kit cell            Size (um)     Count      Content
+=========== =================== ============= ========== =================================
+Class map   ``fakeram7_256x32`` 8.36 x 42     1 a lane   byte to four 8-bit classes
+Node        ``fakeram_256x64``  16.72 x 42    1 a lane   decision subtree and bucket base
+Leaf low    ``fakeram_256x128`` 16.72 x 84    1 a lane   rules 0 and 1 of a bucket
+Leaf high   ``fakeram_256x128`` 16.72 x 84    1 a lane   rules 2 and 3 of a bucket
+Match list  ``fakeram_256x64``  16.72 x 42    2 shared   128-bit match list, low and high
+=========== =================== ============= ========== =================================
+
+Every lane holds the same rule image, so a stream can be dealt to any lane,
+and a rule write goes to every lane. Macro area at ``LANES`` = 4 is
+16,854 um2. Reads take 218 ps from the clock (240 ps with the 10% derate), and
+inputs need 50 ps of setup and hold. Read data is valid for one cycle after
+the read and is registered in that cycle. The macros' own simulation models OR
+writes and drive X after a cycle without ``ce_in``, so the project uses its own
+models (``model/``) with a testbench hook that plants a stuck bit in one named
+instance.
+
+The BIST status bit of each macro follows this list: bit ``4*i`` is lane
+*i*'s class map, ``4*i+1`` its node, ``4*i+2`` its leaf low, ``4*i+3`` its leaf
+high, then bit ``4*LANES`` is the low match list and ``4*LANES+1`` the high one.
+
+Rule format
+-----------
+
+Key
+~~~
+
+The key of a byte is 20 bits: bits 7 to 0 are the byte's class and bits 19 to
+8 the current state. The two top state bits select one of four rule profiles,
+so the class is ``class_word[8*state[11:10] +: 8]`` of the class-map word at
+the byte's value. The class read never waits for the state.
+
+Node word
+~~~~~~~~~
+
+The node word is read at address ``state[11:4]``. Bits 63 to 40 are unused
+and written as zero.
+
+===========  ==========================================================
+Bits         Field
+===========  ==========================================================
+4:0          node 0 (root): index of the key bit it tests
+9:5          node 1, taken when node 0's bit is 0
+14:10        node 2, taken when node 0's bit is 1
+19:15        nodes 3 to 6 at level three, node ``3 + 2*b0 + b1``
+...34:30
+39:35        bucket base, leaf address bits 7 to 3
+===========  ==========================================================
+
+A key-bit index of 20 to 31 reads as 0. The walk gives three bits: ``b0`` from
+node 0, ``b1`` from node ``1 + b0`` and ``b2`` from node ``3 + 2*b0 + b1``. The
+leaf address is ``{base, b0, b1, b2}``, so no adder is in the loop.
+
+Bucket
+~~~~~~
+
+A bucket is 256 bits, rules 0 and 1 in the leaf low macro and rules 2 and 3
+in the leaf high macro. Rule *k* occupies bits ``64*k + 63`` to ``64*k`` of the
+bucket.
+
+==========  ===========================================================
+Rule bits   Field
+==========  ===========================================================
+19:0        value
+39:20       care mask (1: the key bit is compared)
+51:40       next state
+52          valid
+53          accept
+55:54       user flags, passed to the result
+63:56       match-list index, used when the rule accepts
+==========  ===========================================================
+
+Rule *k* hits when it is valid and ``((key ^ value) & mask) == 0``. The lowest
+hitting rule wins. If no rule hits, the next state is the profile's state 0
+(``{state[11:10], 10'b0}``), and the result is flagged as a miss with rule
+index 0, flags 0 and no accept. A rule image therefore follows the first-match
+order of "Efficient Multi-match Packet Classification with TCAM" (sections on
+TCAM-compatible order and on removing negation): intersections of overlapping
+rules are expanded ahead of them, and negations are replaced by separator
+rules, so one winning rule per byte is enough.
+
+Match list
+~~~~~~~~~~
+
+Both match-list macros are read at the winning rule's match-list index. The
+low macro gives bits 63 to 0 of the 128-bit list and the high macro bits 127
+to 64.
+
+Transition result and match report
+----------------------------------
+
+=======  ==============================================================
+Bits     Result field (``RW`` = 26)
+=======  ==============================================================
+11:0     next state
+12       accept
+13       miss
+15:14    winning rule (0 on a miss)
+17:16    user flags of the winning rule (0 on a miss)
+18       last: the stream's last byte (highest kept byte of its TLAST beat)
+19       epoch of the stream
+25:20    tag
+=======  ==============================================================
+
+=======  ==============================================================
+Bits     Match report field (``MW`` = 143)
+=======  ==============================================================
+127:0    match list
+135:128  match-list index
+136      epoch of the stream
+142:137  tag
+=======  ==============================================================
+
+The walk loop
+-------------
+
+==========  =========================================================
+Stage       Work
+==========  =========================================================
+ADDR        a token, or one ready slot; node address ``state[11:4]``
+            and class address (the byte) presented to the macros
+NODE        node and class words registered, class selected by profile
+TREE        subtree walk; leaf address presented to both leaf macros
+LEAF        256-bit bucket registered
+MATCH       four compares, priority select, next-state mux, registered
+WRITE       next state written to the slot; result sent east; match
+            request queued when the rule accepts
+==========  =========================================================
+
+A stream's next byte enters ADDR in the cycle after its WRITE, so the
+per-stream loop is six cycles, and six slots keep a lane busy every cycle.
+Nothing stalls inside the loop. A slot is ready when it holds a byte and has
+none in the loop. ADDR takes a pending token first, and otherwise the next
+ready slot in round-robin order, and issues a byte only when the lane holds a
+result credit and a match credit.
+
+The state used as the key is the slot's state, or, for the first byte of a
+beat that carries a load marker, the state that the beat carries.
+
+Tokens
+~~~~~~
+
+Rule writes and reads from the control port travel as tokens. ``ctrl_regs``
+sends each token to every lane in the same cycle, and every lane takes it in
+ADDR of the next cycle ahead of any byte, so all lanes write the same entry in
+the same cycle. A token owns its pipeline position, so it never meets a byte's
+read of the same macro.
+
+===========  ==========================================================
+Target       Token action
+===========  ==========================================================
+class map    write or read at ADDR; read data captured in NODE
+node         write or read at ADDR; read data captured in NODE
+leaf low     write or read at TREE; read data captured in LEAF
+leaf high    write or read at TREE; read data captured in LEAF
+match list   passes the pipeline and enters the lane's match queue at
+             WRITE as a marker; the match engine performs the access once
+             every lane's queue has its marker at the head
+===========  ==========================================================
+
+A byte that issues after a token sees its write, and a byte that issued before
+it does not. For a read, only the lane named by the command returns the 32-bit
+word that the command selects.
+
+Ports through the lane
+~~~~~~~~~~~~~~~~~~~~~~
+
+Port latency at an idle lane, counted from the cycle in which the beat is
+accepted at the west port:
+
+=======  ==============================================================
+Cycle    Event
+=======  ==============================================================
+0        beat accepted into the ingress buffer
+1        stream table read, binding decided, delivery register loaded
+2        beat crosses to the lane and is written to its slot
+3 to 8   ADDR, NODE, TREE, LEAF, MATCH, WRITE
+9        mid-die egress register
+10       head register of the result FIFO, which drives the port
+=======  ==============================================================
+
+The result is visible at the east port in cycle 11, which meets the limit of
+11 cycles. Delivery to the farthest lane crosses up to 180 um, so delivery has
+its own cycle (cycle 2) from the start, and the FIFO adds no cycle because its
+head register is the output register.
+
+Streams, slots and order
+------------------------
+
+The dispatcher keeps a 64-entry stream table (open, epoch, bound, lane, slot,
+saved state). It alone binds and unbinds slots.
+
+- A beat with the first-beat flag (``s_axis_tuser[12]``) opens the stream with
+  the start state in ``s_axis_tuser[11:0]`` and toggles the tag's epoch. A
+  first beat for a tag that is still open truncates the old stream (counted).
+- A beat without the flag for a tag that is not open is dropped and counted.
+  A beat with TKEEP all zero carries no byte and is dropped and counted.
+- The TLAST beat closes the stream.
+- An unbound tag is bound when its beat is placed. The lane with the most free
+  slots is chosen (the lowest index on a tie), and its lowest free slot. At
+  most one binding is made in two consecutive cycles, because the choice is
+  computed a cycle ahead.
+- A slot stays bound while it holds a beat, a byte in the loop, a result that
+  has not left the east port, or a match request whose report has not left.
+  Only then does the lane ask to unbind, sending the state after the last
+  byte. The dispatcher grants the request only when no beat for that slot is
+  queued, in delivery or being placed, and saves the state in the table. So a
+  stream never has results or match requests in two lanes, and one stream's
+  results leave in byte order on one link. A stream that binds again may go to
+  any lane.
+- A beat for a bound tag is appended to its slot. Each slot queues two beats,
+  and a beat waits in the ingress buffer while its slot is full. A first beat
+  for a bound tag is appended with a load marker and its start state. The
+  epoch tells the two streams apart at the east port.
+- A first beat is held at ingress while its slot holds anything of the epoch
+  that the new stream would take: a queued beat, a byte in the loop, or a
+  match request whose report has not left. Otherwise a late match report of
+  the stream two before on the same tag would carry the new stream's epoch.
+- The ingress buffer holds two beats. A beat may pass a waiting beat of
+  another tag, never one of its own. After ``PASS_LIMIT`` beats have passed a
+  waiting beat, none passes until it is placed, so bound slots drain and a new
+  stream gets a slot. ``s_axis_tready`` is low when both entries are full.
+
+Full throughput needs streams interleaved at the port, with no stream more
+than two beats ahead of its slot. A stream sent as back-to-back beats runs at
+one slot's rate (8 bytes in 48 cycles) and holds the port. Results of
+different streams and of different links are unordered. A match report of a
+stream leaves after the report of the same stream's earlier bytes.
+
+Flow control
+------------
+
+Results
+~~~~~~~
+
+A lane's result passes the mid-die register of ``result_egress`` and enters
+its lane's FIFO at the east edge. The lane holds ``RESULT_CREDITS`` credits. A
+byte takes one at ADDR, and it returns when the result leaves the port. The
+round trip is 11 cycles (ADDR, five loop stages, mid-die register, FIFO head,
+transfer, and two return registers), so 12 credits sustain one result a cycle
+while ``m_result_ready`` is high, and the FIFO of 12 entries never overflows.
+The credit returns with the slot number, so the slot can count its results in
+flight.
+
+Match reports
+~~~~~~~~~~~~~
+
+A byte takes a match credit at ADDR, because an accept is known only in
+MATCH. The credit returns at WRITE if the byte does not accept. Otherwise the
+request (tag, epoch, slot, index) passes a mid-die register into the lane's
+match queue, and the credit returns with the slot and epoch when the report
+leaves the port. The round trip is 14 cycles, so 15 credits let a single lane
+run at one accepting byte a cycle. One queue entry more is kept for a
+match-list marker.
+
+The match engine serves one request a cycle, in round-robin order over the
+queues whose head is a request, reads both match-list macros at the index,
+registers the 128-bit list and passes the report to a two-entry output buffer
+that drives the port. A read is issued only when the buffer will have room.
+So the full byte rate holds while at most one byte in ``LANES`` accepts. With
+every byte accepting, the engine delivers one report a cycle and the lanes
+slow to that rate.
+
+When results or reports back up, lanes stop issuing, slots stop draining, and
+the ingress stalls. Nothing is dropped.
+
+Unit interfaces
+---------------
+
+All signals are on ``clk`` unless stated. A valid is a one-cycle pulse unless
+stated. Each signal is driven from a register on the sending side. Signals
+that cross the die have one register stage at the receiver, and the cycle
+counts above include it.
+
+Dispatcher to lane *i* (``dlv_*``, registered in the dispatcher):
+
+==================  =====  ==================================================
+Signal              Width  Meaning
+==================  =====  ==================================================
+``dlv_valid``       1      a beat for lane *i* (one valid per lane)
+``dlv_slot``        3      slot number
+``dlv_bind``        1      the slot is newly bound to ``dlv_tag``
+``dlv_tag``         6      the stream's tag
+``dlv_data``        64     payload, byte 0 in bits 7:0
+``dlv_keep``        8      kept bytes (never all zero)
+``dlv_last``        1      TLAST of the stream
+``dlv_load``        1      load ``dlv_state`` before the beat's first byte
+``dlv_state``       12     start state or saved state
+``dlv_epoch``       1      the stream's epoch
+``unbind_ack``      1      grants the lane's unbind request
+==================  =====  ==================================================
+
+Lane *i* to dispatcher:
+
+==================  =======  ===============================================
+Signal              Width    Meaning
+==================  =======  ===============================================
+``beat_done``       1        a queued beat of ``beat_done_slot`` is finished
+``beat_done_slot``  3        (its last kept byte issued)
+``unbind_req``      1        level, held until ``unbind_ack`` or until the
+                             slot gets a beat
+``unbind_slot``     3        the slot to free
+``unbind_state``    12       state after the slot's last byte
+``epoch_busy``      2*SLOTS  bit ``2*s+e``: slot *s* holds a queued beat, a
+                             byte in the loop or a pending match request of
+                             epoch *e*
+``idle``            1        no slot bound, nothing in the loop
+==================  =======  ===============================================
+
+Lane *i* to ``result_egress`` and back:
+
+==================  =====  ==================================================
+Signal              Width  Meaning
+==================  =====  ==================================================
+``res_valid``       1      a result from WRITE
+``res_slot``        3      its slot
+``res_data``        26     the result
+``res_credit``      1      back: one result of lane *i* left the port
+``res_credit_slot`` 3      its slot
+==================  =====  ==================================================
+
+Lane *i* to ``match_engine`` and back:
+
+====================  =====  ================================================
+Signal                Width  Meaning
+====================  =====  ================================================
+``mreq_valid``        1      a request or marker from WRITE
+``mreq_marker``       1      a match-list token marker
+``mreq_slot``         3      slot
+``mreq_tag``          6      tag
+``mreq_epoch``        1      epoch
+``mreq_index``        8      match-list index
+``mcredit``           1      back: a report of lane *i* left the port
+``mcredit_slot``      3      its slot
+``mcredit_epoch``     1      its epoch
+====================  =====  ================================================
+
+``ctrl_regs`` to every lane and the match engine (token broadcast):
+
+==================  =====  ==================================================
+Signal              Width  Meaning
+==================  =====  ==================================================
+``tok_valid``       1      a token
+``tok_read``        1      read (1) or write (0)
+``tok_target``      3      0 class map, 1 node, 2 leaf low, 3 leaf high,
+                           4 match list
+``tok_addr``        8      entry address
+``tok_word``        2      word of the entry returned by a read
+``tok_lane``        3      lane that returns read data
+``tok_wdata``       128    write data, held until the operation is done
+``rd_valid``        1      back from the lane or match engine: read done
+``rd_word``         32     the word read
+``list_done``       1      back from the match engine: match-list access done
+==================  =====  ==================================================
+
+For class, node and leaf writes ``ctrl_regs`` takes the operation as done
+eight cycles after the token. For match-list writes it waits for
+``list_done``, and for reads for ``rd_valid``.
+
+``mbist_ctrl`` to every wrapper (``bist_*``, with one register stage in front
+of each lane and of the match engine, so every collar sees a command in the
+same cycle):
+
+==================  =====  ==================================================
+Signal              Width  Meaning
+==================  =====  ==================================================
+``bist_select``     1      wrappers take the collar's inputs (level)
+``bist_valid``      1      a march operation
+``bist_write``      1      write (1) or read and compare (0)
+``bist_addr``       8      address
+``bist_data``       1      background: the word is all ``bist_data``
+``bist_fail``       1      back from each collar: its sticky fail bit
+==================  =====  ==================================================
+
+``mbist_ctrl`` clears the fail bits at start and waits for the deepest collar
+before it reports done.
+
+Status and events, to ``ctrl_regs`` (each from a register):
+
+=====================  =========  ===============================================
+Signal                 Width      Meaning
+=====================  =========  ===============================================
+``enable``             1          to the dispatcher: ``CTRL.EN`` and no march
+``ev_beat``            1          dispatcher: a beat was taken at the west port
+``ev_nostart``         1          dispatcher: a beat dropped, tag not open
+``ev_trunc``           1          dispatcher: a stream truncated
+``ev_null``            1          dispatcher: a beat dropped, TKEEP zero
+``ev_miss``            LANES      lanes: a byte missed (at WRITE)
+``ev_result``          LANES      egress: a result left lane *i*'s link
+``ev_match``           1          match engine: a report left the port
+``idle``               1 a unit   dispatcher (ingress empty, no slot bound),
+                                  each lane, egress (FIFOs and returns empty),
+                                  match engine (queues and buffer empty)
+``bist_start_req``     1          ``ctrl_regs`` to ``mbist_ctrl``: start bit
+                                  written, or a rising edge of ``bist_start``
+``bist_busy``          1          ``mbist_ctrl``: a march runs
+``bist_done_flag``,    1, 1       ``mbist_ctrl``: last march ended, and passed
+``bist_pass_flag``
+``bist_refused``       1          ``mbist_ctrl``: the last start was refused
+``bist_fail_bits``     4*LANES+2  ``mbist_ctrl``: fail bit of each macro
+=====================  =========  ===============================================
+
+Vectors of several lanes are packed lane by lane, lane *i*'s field at
+``[W*i +: W]``. The internal resets are active high and synchronous:
+``core_reset`` on ``clk`` and ``apb_reset`` on the APB clock.
+
+Control port
+------------
+
+``apb_slave`` runs on ``pclk``. It latches an access, raises the request, and
+ends the access when the synchronized acknowledge rises, with read data and
+error from ``apb_bridge``. It then lowers the request and waits for the
+acknowledge to fall before it serves the next access. ``apb_bridge`` performs
+the access in ``ctrl_regs`` when the synchronized request rises, and raises the
+acknowledge. After any reset it accepts a request only after it has seen the
+request low. While the core is in reset (as seen through the synchronized core
+reset flag), an access ends with PSLVERR without reaching the core.
+
+The register map, counters and error responses are given in the interface
+notes.
+
+Resets of one domain
+--------------------
+
+Core reset (``rst_n``): within three ``clk`` cycles of ``rst_n`` falling,
+``s_axis_tready``, every ``m_result_valid``, ``m_match_valid``, ``bist_done``
+and ``bist_pass`` are low, and they stay low for the 64-cycle stretch after
+``rst_n`` rises. The stream table, slots, queues, FIFOs, counters, staging
+registers and control registers return to their reset values. SRAM contents
+are kept, except an entry whose rule write met the reset, which is undefined.
+Results and reports in flight are lost, and the parser must restart every
+stream with a first beat.
+
+APB reset (``presetn``): the APB slave and the APB side of the handshake
+return to idle and ``apb_pready`` is low while the reset lasts. Traffic
+continues with the configuration held in the core domain. An access under way
+in the core when the APB reset came completes there without a response.
+
+BIST
+----
+
+``mbist_ctrl`` sits in the north strip and runs March C- on every macro at
+once: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0),
+one operation a cycle, 2,560 operations in all. Each collar forms the expected
+word from the background bit, compares the read word in the cycle after the
+read, and holds a sticky fail bit. The BIST mux sits in the wrapper in front of
+the macro pins and adds no cycle.
+
+A march starts on a rising edge of ``bist_start`` or a write of the BIST start
+bit. It starts only when the engine is disabled and idle. Otherwise the start
+is refused and flagged, and nothing changes. ``bist_done`` rises when the march
+ends, and ``bist_pass`` is high with it when no collar failed. After a march
+every macro holds zeros, so every rule is invalid until software reloads the
+image.
+
+Scan
+----
+
+Every flop is a scan flop. There are 12 chains, each within 5% of the longest,
+stitched by placement after the first global placement. No chain ends on a
+synchronizer's first stage. In ``scan_mode``:
+
+- each SRAM's read data is replaced by its scan bypass register, which
+  captures the macro's write data with the address, write enable and chip
+  enable folded in by XOR, so the logic on both sides of the macro stays
+  testable;
+- the APB domain is clocked from ``clk`` through ``clock_mux``, so all chains
+  shift on one clock at 200 MHz with no lockup latch;
+- the reset synchronizers are bypassed.
+
+Wide enabled registers (slot beat queues, stream table, node and leaf word
+registers, BIST collars, scan bypass registers) are clock gated through
+``clock_gate``, whose test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The data flows west to east, and the lanes lie side by side along that axis.
+
+- Each lane owns a vertical channel about 13 um wide between two macro
+  columns whose pins face it. Every macro has its pins on its west edge in R0.
+  The west column (node above leaf low) is mirrored (MY), so its pins face
+  east into the channel, and the east column (class above leaf high) stays R0.
+- Leaves stand in the south row (84 um) and node and class macros in the north
+  row (42 um). The node's and class's read pins then sit beside the leaves'
+  address pins, which shortens TREE. The leaf read pins lie at the south end,
+  where MATCH sits. Slot contexts and ADDR sit at the north end of the channel.
+- Neighbouring lanes put their macro columns back to back.
+- A west strip holds the ingress buffer, the dispatcher and the stream table.
+  An east strip holds the result FIFOs, the match engine and the output
+  registers, with both match-list macros at its north end facing it.
+- A north strip about 6 um tall holds the APB slave, the control registers,
+  the BIST controller and the scan port registers.
+- Buses that cross the die (beats, results, match requests, BIST commands,
+  rule data) run on M5 to M7 over the macros and are registered in the lane
+  channels.
+
+Utilization is defined here as standard-cell area at the floorplan over the
+core area that macros do not cover. It starts at 54%, with width over height
+near 1.6. OpenROAD's own figure counts the macros, so the project's script
+reports this one.
+
+Power
+-----
+
+Rails on M1 and M2 reach an M8/M9 mesh through via stacks. The macros' M4
+straps join the mesh through via stacks at the M9 crossings, with no power
+straps on M5 to M7. Signals stay on M2 to M7. The static IR budget is 3% of
+the supply per rail, with 3 mW for each active leaf macro and 1.5 mW for every
+other macro.
