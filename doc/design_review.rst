@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pins against the floorplan, timing budgets across
+boundaries and corners, clock and power plans, and the design's own hazards.
+Each finding below was fixed in the plan, or has the reason for no fix, and
+names the testbench run or flow run that covers it. Runs are the testbench's
+plusargs entries (``test=NAME``) and the flow stages under ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tag 9's stream ends with TLAST while 16 bytes are queued. The next
+       stream's first beat on tag 9 opens a second slot, the two streams'
+       results interleave under one tag, and the old stream's unbind saves
+       its final state over the new entry.
+     - high
+     - The tag stays bound until its slot drains. A first beat meanwhile is
+       appended to the same slot with a load marker, and results and reports
+       carry an epoch bit.
+     - ``test=streams`` (reused tag under egress backpressure, checked byte
+       by byte with epochs)
+   * - R2
+     - After a core-only reset the parser resends beat 4 of an open stream.
+       The cleared table takes it as a first beat and walks it from an
+       undefined start state.
+     - high
+     - ``s_axis_tuser[12]`` marks a first beat. A beat of a tag that is not
+       open and lacks it is dropped and counted, and a first beat on an open
+       tag truncates the old stream (counted).
+     - ``test=resets`` (first beat after a core reset with and without the
+       flag, a stream without TLAST then a new first beat, counters read)
+   * - R3
+     - 64 open tags, 24 active on lanes 0 and 1 only: two lanes idle and a
+       seventh stream on a lane stalls the ingress.
+     - high
+     - The lane is chosen each time a stream binds (most free slots).
+     - ``test=streams`` (64 open, 24 active, placed to load two lanes first)
+   * - R4
+     - Lane 3 frees a drained slot while the dispatcher, a registered cycle
+       behind, appends the stream's next beat to it.
+     - medium
+     - The dispatcher alone unbinds, and grants an unbind only when no beat
+       for the slot is queued, in delivery or being placed.
+     - ``test=streams`` (a beat in each cycle from two before to two after
+       the slot drains, nearest and farthest lane)
+   * - R5
+     - A stream sent as back-to-back beats fills its slot and holds the port,
+       so a beat for an idle lane behind it misses the latency.
+     - medium
+     - A beat may pass a waiting beat of another tag. The parser rule for
+       full throughput is stated in the interface notes.
+     - ``test=streams`` (latency with a stalled beat ahead) and
+       ``test=burst`` (measured rate of one back-to-back stream)
+   * - R6
+     - A write's request rises, the core resets before it sees it, and after
+       the reset the core executes the write while the APB side has already
+       ended it with PSLVERR.
+     - medium
+     - The core's internal reset lasts 64 cycles (over four ``pclk``
+       periods), and after any reset the core accepts a request only after
+       seeing it low.
+     - ``test=resets`` (core reset in each phase of a write and a read, then
+       an access in the first cycle after the reset)
+   * - R7
+     - The stream table's clock gate is enabled only by table writes, so its
+       flops see no edge during reset and ``s_axis_tready`` is X after reset.
+     - medium
+     - Every clock gate's enable includes the synchronized reset.
+     - Four-state reset simulation of the netlist (``make xcheck``)
+   * - R8
+     - With ``scan_mode`` free in the flow SDC, the test clock mux gives the
+       APB flops ``clk``, and the 4 ns APB budgets meet a 1 ns capture.
+     - medium
+     - The flow SDC declares the mux's two inputs physically exclusive at its
+       output and leaves ``scan_en`` free.
+     - Placed timing of the flow SDC (no APB port path on ``clk``), shift
+       mode sign-off timing
+   * - R9
+     - With the BIST select held by case analysis in func and bist, its
+       switch into every wrapper mux is never timed.
+     - low
+     - func leaves the select live.
+     - func mode timing lists the select's endpoints
+   * - R10
+     - Mirroring the east macro column turns its pins away from the channel.
+     - low
+     - West column MY, east column R0.
+     - Floorplan check in CI, seen to fail on a flipped macro
+   * - R11
+     - M5 power straps over the macros break the layer plan.
+     - low
+     - Via stacks from the macros' M4 straps and the M2 rails to the M8/M9
+       mesh.
+     - Floorplan check (layers) and sign-off grid and IR checks
+   * - R12
+     - With more than one byte in ``LANES`` accepting, the match engine backs
+       up and every lane slows.
+     - low
+     - None in hardware, because the requirements fix one read of two shared
+       macros. The plan states the limit.
+     - ``test=accept_all`` (measured rate against the stated limit)
+   * - R13
+     - Delivery to the farthest lane may need a second stage, and a FIFO
+       ahead of an output register would add another cycle.
+     - low
+     - The FIFO head register drives the port, and delivery has its own
+       cycle, which gives 11 cycles at every lane.
+     - ``test=latency`` (FIGURE port_latency_cycles, worst lane)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - 24 streams hold all 24 slots and stay one beat ahead, so no slot
+       drains. A one-beat stream on a new tag waits in one ingress entry while
+       the bound streams pass it through the other entry forever.
+     - medium
+     - At most ``PASS_LIMIT`` (8) beats pass a waiting beat, so the bound
+       slots drain and one unbinds.
+     - ``test=streams`` (25 streams, bounded wait)
+   * - S2
+     - Three short streams on one tag (epochs 0, 1, 0). The first stream's
+       late match report leaves after the third stream's first results, with
+       the same tag and epoch.
+     - high
+     - A slot stays bound until every result and report of its stream has
+       left, and a first beat is held at ingress while its slot holds anything
+       of the epoch it would take.
+     - ``test=streams`` (three short streams with the match link stalled)
+   * - S3
+     - No mode timed the capture cycle with ``scan_mode`` = 1, so the bypass
+       paths and the clock-mux branch into the APB flops went unchecked.
+     - medium
+     - Shift mode holds ``scan_mode`` = 1 and leaves ``scan_en`` free, so
+       shift and capture are timed at 5 ns, hold at SS and FF.
+     - Sign-off timing in shift mode
+   * - S4
+     - A core reset while a rule write is passing the lanes could leave lanes
+       with different images while software takes the write as having had no
+       effect.
+     - medium
+     - Every lane takes a token in the same cycle. A rule write that meets a
+       core reset leaves its entry undefined in every lane, and software
+       rewrites it before traffic resumes.
+     - ``test=resets`` (interrupted rule write, rewrite, readback from every
+       lane)
+   * - S5
+     - A match-list write reuses index 7 while an older accepting byte's
+       request waits behind a stalled match link, which then reports the new
+       list.
+     - medium
+     - A match-list write travels as a marker through every lane into its
+       match queue, and the access is made once every queue has its marker at
+       the head.
+     - ``test=apb`` (match-list write behind a stalled match link)
+
+Changes after review
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - Delivery to the lane has its own cycle, so the idle-lane latency is 11
+       cycles rather than 10.
+     - The stream-table lookup and a 180 um crossing did not fit one cycle at
+       SS with margin, which R13 allowed for. Every lane still meets 11.
+   * - A slot stays bound until its results and reports have left, in place
+       of moving a stream between lanes only when it has nothing in flight.
+     - The stream can then never be in two lanes, which gives the same order
+       with one counter set a slot instead of per-tag tracking.
