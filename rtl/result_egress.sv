@@ -1,0 +1,159 @@
+// Result path from the lanes to the east-edge FIFOs, with credit return.
+module result_egress #(
+  parameter int LANES = 4
+) (
+  input  logic                clk,
+  input  logic                core_reset,
+
+  // FROM THE LANES
+  input  logic [LANES-1:0]    res_valid,
+  input  logic [3*LANES-1:0]  res_slot,
+  input  logic [26*LANES-1:0] res_data,
+  output logic [LANES-1:0]    res_credit,
+  output logic [3*LANES-1:0]  res_credit_slot,
+
+  // EAST PORT
+  output logic [LANES-1:0]    m_result_valid,
+  input  logic [LANES-1:0]    m_result_ready,
+  output logic [26*LANES-1:0] m_result_data,
+
+  // EVENTS AND STATUS
+  output logic [LANES-1:0]    ev_result,
+  output logic                idle
+);
+
+  localparam int RW = 26;
+  localparam int RESULT_DEPTH = 12;
+  localparam int BODY_DEPTH = RESULT_DEPTH - 1;  // the head register is the first entry
+
+  logic [LANES-1:0] lane_empty;
+  logic [LANES-1:0] return_valid;
+
+  for (genvar i = 0; i < LANES; i++) begin : gen_lane
+
+    // MID-DIE REGISTER
+    logic          middle_valid;
+    logic [2:0]    middle_slot;
+    logic [RW-1:0] middle_data;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        middle_valid <= 1'b0;
+      end else begin
+        middle_valid <= res_valid[i];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      middle_slot <= res_slot[3*i +: 3];
+      middle_data <= res_data[RW*i +: RW];
+    end
+
+    // FIFO
+    // The head register drives the port, and the body behind it is a ring of
+    // BODY_DEPTH entries. A result meets an empty body and a free or leaving
+    // head, so it goes straight to the head.
+    logic          head_valid;
+    logic [2:0]    head_slot;
+    logic [RW-1:0] head_data;
+    logic [2:0]    body_slot [BODY_DEPTH];
+    logic [RW-1:0] body_data [BODY_DEPTH];
+    logic [3:0]    write_pointer;
+    logic [3:0]    read_pointer;
+    logic [3:0]    body_count;
+    logic          take;
+    logic          head_load;
+    logic          to_head;
+    logic          push;
+    logic          pop;
+
+    assign take = head_valid & m_result_ready[i];
+    assign head_load = ~head_valid | take;
+    assign to_head = middle_valid & head_load & (body_count == 4'd0);
+    assign push = middle_valid & ~to_head;
+    assign pop = head_load & (body_count != 4'd0);
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        head_valid <= 1'b0;
+        head_data <= '0;
+        write_pointer <= '0;
+        read_pointer <= '0;
+        body_count <= '0;
+      end else begin
+        if (pop) begin
+          head_valid <= 1'b1;
+          head_data <= body_data[read_pointer];
+        end else if (to_head) begin
+          head_valid <= 1'b1;
+          head_data <= middle_data;
+        end else if (take) begin
+          head_valid <= 1'b0;
+        end
+        if (push) begin
+          write_pointer <= (write_pointer == 4'(BODY_DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
+        end
+        if (pop) begin
+          read_pointer <= (read_pointer == 4'(BODY_DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
+        end
+        if (push && !pop) begin
+          body_count <= body_count + 4'd1;
+        end else if (pop && !push) begin
+          body_count <= body_count - 4'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop) begin
+        head_slot <= body_slot[read_pointer];
+      end else if (to_head) begin
+        head_slot <= middle_slot;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        body_slot[write_pointer] <= middle_slot;
+        body_data[write_pointer] <= middle_data;
+      end
+    end
+
+    assign m_result_valid[i] = head_valid;
+    assign m_result_data[RW*i +: RW] = head_data;
+
+    // CREDIT RETURN
+    // The east-edge register also gives the result event.
+    logic       edge_valid;
+    logic [2:0] edge_slot;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        edge_valid <= 1'b0;
+        res_credit[i] <= 1'b0;
+      end else begin
+        edge_valid <= take;
+        res_credit[i] <= edge_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      edge_slot <= head_slot;
+      res_credit_slot[3*i +: 3] <= edge_slot;
+    end
+
+    assign ev_result[i] = edge_valid;
+    assign lane_empty[i] = (body_count == 4'd0) & ~head_valid & ~middle_valid;
+    assign return_valid[i] = edge_valid | res_credit[i];
+
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= (&lane_empty) & ~(|return_valid) & ~(|res_valid);
+    end
+  end
+
+endmodule
