@@ -110,15 +110,18 @@ module dfa_lane #(
       tok_addr_q   <= 8'd0;
       tok_word_q   <= 2'd0;
       tok_mine_q   <= 1'b0;
-      tok_wdata_q  <= '0;
     end else begin
       tok_read_q   <= tok_read;
       tok_target_q <= tok_target;
       tok_addr_q   <= tok_addr;
       tok_word_q   <= tok_word;
       tok_mine_q   <= (tok_lane == 3'(LANE_INDEX));
-      tok_wdata_q  <= tok_wdata;
     end
+  end
+
+  // Write data takes no reset, because only a token that follows reads it.
+  always_ff @(posedge token_clk) begin
+    tok_wdata_q <= tok_wdata;
   end
 
   always_ff @(posedge clk) begin
@@ -130,7 +133,9 @@ module dfa_lane #(
   end
 
   // BIST REGISTERS
-  logic       bist_select_q;
+  // The select is a level that settles cycles ahead of the first command, so it
+  // goes to the wrappers unregistered, where case analysis on the BIST
+  // controller's select buffer reaches every macro mux.
   logic       bist_valid_q;
   logic       bist_write_q;
   logic [7:0] bist_addr_q;
@@ -138,13 +143,11 @@ module dfa_lane #(
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      bist_select_q <= 1'b0;
       bist_valid_q  <= 1'b0;
       bist_write_q  <= 1'b0;
       bist_addr_q   <= 8'd0;
       bist_data_q   <= 1'b0;
     end else begin
-      bist_select_q <= bist_select;
       bist_valid_q  <= bist_valid;
       bist_write_q  <= bist_write;
       bist_addr_q   <= bist_addr;
@@ -360,23 +363,17 @@ module dfa_lane #(
 
       clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (write | core_reset),
+        .enable      (write),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
+      // The beat's fields take no reset, because the entry's valid bit does.
       always_ff @(posedge entry_clk) begin
-        if (core_reset) begin
-          data        <= 64'd0;
-          start_state <= 12'd0;
-          last        <= 1'b0;
-          epoch       <= 1'b0;
-        end else begin
-          data        <= dlv_data;
-          start_state <= dlv_state;
-          last        <= dlv_last;
-          epoch       <= dlv_epoch;
-        end
+        data        <= dlv_data;
+        start_state <= dlv_state;
+        last        <= dlv_last;
+        epoch       <= dlv_epoch;
       end
 
       always_ff @(posedge clk) begin
@@ -530,7 +527,7 @@ module dfa_lane #(
     .addr        (class_addr),
     .wdata       (tok_wdata_q[31:0]),
     .rdata       (class_rdata),
-    .bist_select (bist_select_q),
+    .bist_select (bist_select),
     .bist_valid  (bist_valid_q),
     .bist_write  (bist_write_q),
     .bist_addr   (bist_addr_q),
@@ -548,7 +545,7 @@ module dfa_lane #(
     .addr        (node_addr),
     .wdata       (tok_wdata_q[63:0]),
     .rdata       (node_rdata),
-    .bist_select (bist_select_q),
+    .bist_select (bist_select),
     .bist_valid  (bist_valid_q),
     .bist_write  (bist_write_q),
     .bist_addr   (bist_addr_q),
@@ -578,7 +575,6 @@ module dfa_lane #(
 
   lane_tree u_tree (
     .clk        (clk),
-    .core_reset (core_reset),
     .scan_en    (scan_en),
     .capture    (node_byte),
     .state      (node_key_state),
@@ -641,7 +637,7 @@ module dfa_lane #(
     .addr        (leaf_addr),
     .wdata       (tok_wdata_q),
     .rdata       (leaf_low_rdata),
-    .bist_select (bist_select_q),
+    .bist_select (bist_select),
     .bist_valid  (bist_valid_q),
     .bist_write  (bist_write_q),
     .bist_addr   (bist_addr_q),
@@ -659,7 +655,7 @@ module dfa_lane #(
     .addr        (leaf_addr),
     .wdata       (tok_wdata_q),
     .rdata       (leaf_high_rdata),
-    .bist_select (bist_select_q),
+    .bist_select (bist_select),
     .bist_valid  (bist_valid_q),
     .bist_write  (bist_write_q),
     .bist_addr   (bist_addr_q),
@@ -718,14 +714,24 @@ module dfa_lane #(
   end
 
   // READ RETURN
-  // rd_word is zero outside rd_valid, so the returns of all lanes can be ORed.
+  // The word is captured beside the macros and sent north from a second
+  // register, because the macro read and the crossing to the control strip
+  // do not fit one cycle. rd_word is zero outside rd_valid, so the returns of
+  // all lanes can be ORed.
+  logic        read_valid_q;
+  logic [31:0] read_word_q;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      rd_valid <= 1'b0;
-      rd_word  <= 32'd0;
+      read_valid_q <= 1'b0;
+      read_word_q  <= 32'd0;
+      rd_valid     <= 1'b0;
+      rd_word      <= 32'd0;
     end else begin
-      rd_valid <= node_read | leaf_read;
-      rd_word  <= ({32{node_read}} & node_read_word) | ({32{leaf_read}} & leaf_read_word);
+      read_valid_q <= node_read | leaf_read;
+      read_word_q  <= ({32{node_read}} & node_read_word) | ({32{leaf_read}} & leaf_read_word);
+      rd_valid     <= read_valid_q;
+      rd_word      <= read_word_q;
     end
   end
 

@@ -30,19 +30,15 @@ module lane_match (
   // BUCKET REGISTER
   clock_gate u_bucket_gate (
     .clk         (clk),
-    .enable      (capture | core_reset),
+    .enable      (capture),
     .test_enable (scan_en),
     .gated_clk   (bucket_clk)
   );
 
+  // No reset, because the stage's valid bit qualifies every use.
   always_ff @(posedge bucket_clk) begin
-    if (core_reset) begin
-      key_q    <= '0;
-      bucket_q <= '0;
-    end else begin
-      key_q    <= key;
-      bucket_q <= bucket;
-    end
+    key_q    <= key;
+    bucket_q <= bucket;
   end
 
   // COMPARES

@@ -1,7 +1,6 @@
 // Decision subtree of the node word, which gives the leaf address of a byte.
 module lane_tree (
   input  logic        clk,
-  input  logic        core_reset,
   input  logic        scan_en,
   input  logic        capture,     // NODE holds a byte
   input  logic [11:0] state,       // key state of the byte in NODE
@@ -33,19 +32,15 @@ module lane_tree (
   // NODE REGISTERS
   clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (capture | core_reset),
+    .enable      (capture),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
 
+  // No reset, because the stage's valid bit qualifies every use.
   always_ff @(posedge word_clk) begin
-    if (core_reset) begin
-      key    <= '0;
-      node_q <= '0;
-    end else begin
-      key    <= {state, byte_class};
-      node_q <= node_word;
-    end
+    key    <= {state, byte_class};
+    node_q <= node_word;
   end
 
   // SUBTREE WALK

@@ -242,7 +242,7 @@ module match_engine #(
   assign list_we = list_access & ~operation_read;
   assign list_addr = list_access ? operation_addr : pick_index;
 
-  logic       bist_select_r;
+  // The select goes to the wrappers unregistered, as in the lanes.
   logic       bist_valid_r;
   logic       bist_write_r;
   logic [7:0] bist_addr_r;
@@ -250,13 +250,11 @@ module match_engine #(
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      bist_select_r <= 1'b0;
       bist_valid_r <= 1'b0;
       bist_write_r <= 1'b0;
       bist_addr_r <= '0;
       bist_data_r <= 1'b0;
     end else begin
-      bist_select_r <= bist_select;
       bist_valid_r <= bist_valid;
       bist_write_r <= bist_write;
       bist_addr_r <= bist_addr;
@@ -274,7 +272,7 @@ module match_engine #(
     .addr        (list_addr),
     .wdata       (tok_wdata[63:0]),
     .rdata       (rdata_low),
-    .bist_select (bist_select_r),
+    .bist_select (bist_select),
     .bist_valid  (bist_valid_r),
     .bist_write  (bist_write_r),
     .bist_addr   (bist_addr_r),
@@ -292,7 +290,7 @@ module match_engine #(
     .addr        (list_addr),
     .wdata       (tok_wdata[127:64]),
     .rdata       (rdata_high),
-    .bist_select (bist_select_r),
+    .bist_select (bist_select),
     .bist_valid  (bist_valid_r),
     .bist_write  (bist_write_r),
     .bist_addr   (bist_addr_r),

@@ -80,17 +80,14 @@ module sram_256x32 (
 
   clock_gate u_bypass_gate (
     .clk         (clk),
-    .enable      (scan_mode | core_reset),
+    .enable      (scan_mode),
     .test_enable (scan_en),
     .gated_clk   (bypass_clk)
   );
 
+  // No reset, because the register is read only in scan_mode.
   always_ff @(posedge bypass_clk) begin
-    if (core_reset) begin
-      bypass_q <= '0;
-    end else begin
-      bypass_q <= bypass_d;
-    end
+    bypass_q <= bypass_d;
   end
 
   assign rdata = scan_mode ? bypass_q : macro_rdata;
