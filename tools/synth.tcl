@@ -2,7 +2,7 @@
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 set top lorca_dfa
-set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
+set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 3}]
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir
