@@ -1,6 +1,7 @@
 include tools/tools.mk
+.DEFAULT_GOAL := place
 
-LANES ?= 4
+LANES ?= 3
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -25,8 +26,16 @@ FLOORPLAN_INPUTS = $(BUILD)/synth/lorca_dfa.v flow/config.mk flow/outline.tcl fl
 PLACE_INPUTS = $(BUILD)/floorplan/lorca_dfa.def flow/config.mk flow/scan_stitch.tcl flow/rc.tcl flow/views.tcl \
   flow/check_place.tcl flow/report_timing.tcl flow/write_def.tcl flow/picture.tcl constraints/flow.sdc constraints/func.sdc constraints/bist.sdc \
   constraints/shift.sdc scripts/check_floorplan.tcl scripts/cell_mix.tcl
+MODE_SDC = constraints/flow.sdc constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
+CTS_INPUTS = $(BUILD)/place/lorca_dfa.def flow/config.mk flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/rc.tcl \
+  flow/views.tcl flow/report_timing.tcl flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl
+ROUTE_INPUTS = $(BUILD)/cts/lorca_dfa.def flow/config.mk flow/route.mk flow/rc.tcl flow/views.tcl flow/report_timing.tcl \
+  flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl
+FINAL_INPUTS = $(BUILD)/route/lorca_dfa.def flow/config.mk flow/route.mk flow/rc.tcl flow/write_def.tcl \
+  scripts/check_floorplan.tcl scripts/cell_mix.tcl
 
-.PHONY: synth floorplan place do-synth do-floorplan do-place check-floorplan
+.PHONY: synth floorplan place cts route final do-synth do-floorplan do-place do-cts do-route do-final check-floorplan \
+  stage-timing stage-clocks
 
 # SYNTHESIS
 synth:
@@ -49,7 +58,7 @@ floorplan: synth
 	  $(MAKE) --no-print-directory do-floorplan
 
 do-floorplan:
-	rm -rf $(FLOW_WORK) $(BUILD)/floorplan $(STAMPS)/place
+	rm -rf $(FLOW_WORK) $(BUILD)/floorplan $(STAMPS)/place $(STAMPS)/cts $(STAMPS)/route $(STAMPS)/final
 	$(FLOW_MAKE) do-yosys do-1_synth do-floorplan
 	mkdir -p $(BUILD)/floorplan
 	cp $(FLOW_RESULTS)/2_floorplan.odb $(BUILD)/floorplan/lorca_dfa.odb
@@ -65,11 +74,12 @@ place: floorplan
 	  $(MAKE) --no-print-directory do-place
 
 do-place:
-	rm -rf $(BUILD)/place
-	rm -f $(FLOW_RESULTS)/3_*
+	rm -rf $(BUILD)/place $(STAMPS)/cts $(STAMPS)/route $(STAMPS)/final
+	rm -f $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	mkdir -p $(BUILD)/place
 	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(BUILD)/place/lorca_dfa.odb
+	cp $(FLOW_RESULTS)/2_floorplan.sdc $(BUILD)/place/lorca_dfa.sdc
 	ODB_FILE=$(FLOW_RESULTS)/3_3_place_gp.odb DEF_FILE=$(BUILD)/place/lorca_dfa.def $(LAYOUT_TCL) flow/write_def.tcl
 	cp $(FLOW_RESULTS)/scan_chains.txt $(BUILD)/place/scan_chains.txt
 	DEF_FILE=$(BUILD)/place/lorca_dfa.def PICTURE_FILE=$(BUILD)/place/lorca_dfa.png PICTURE_LAYERS= \
@@ -93,6 +103,102 @@ do-place:
 	@grep -q "^CELL MIX PASS" $(BUILD)/place/cell_mix.txt
 	flow/stamp.sh -w $(STAMPS)/place $(PLACE_INPUTS)
 
+# CLOCK TREE: detailed placement, the tree, and setup and hold repair at both corners
+cts: place
+	@flow/stamp.sh $(STAMPS)/cts $(CTS_INPUTS) && echo "cts: inputs unchanged" || \
+	  $(MAKE) --no-print-directory do-cts
+
+do-cts:
+	rm -rf $(BUILD)/cts $(STAMPS)/route $(STAMPS)/final
+	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/4_* \
+	  $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	cp $(BUILD)/place/lorca_dfa.odb $(FLOW_RESULTS)/3_3_place_gp.odb
+	cp $(BUILD)/place/lorca_dfa.sdc $(FLOW_RESULTS)/2_floorplan.sdc
+	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	mkdir -p $(BUILD)/cts
+	cp $(FLOW_RESULTS)/4_cts.odb $(BUILD)/cts/lorca_dfa.odb
+	cp $(FLOW_RESULTS)/4_cts.sdc $(BUILD)/cts/lorca_dfa.sdc
+	ODB_FILE=$(FLOW_RESULTS)/4_cts.odb DEF_FILE=$(BUILD)/cts/lorca_dfa.def $(LAYOUT_TCL) flow/write_def.tcl
+	grep "^SRAM CLOCK" $(FLOW_WORK)/logs/asap7/lorca_dfa/base/4_1_cts.log
+	$(MAKE) --no-print-directory stage-timing STAGE=cts ODB=$(FLOW_RESULTS)/4_cts.odb PARASITICS=placement
+	$(MAKE) --no-print-directory stage-clocks STAGE=cts PARASITICS=placement
+	$(MAKE) --no-print-directory check-floorplan STAGE=cts
+	flow/stamp.sh -w $(STAMPS)/cts $(CTS_INPUTS)
+
+# ROUTING: global route with repairs and antenna repair, detailed route and fill.
+# Detailed routing starts only from a global route without overflow (the
+# router stops on one) and with timing nearly met.
+ROUTE_SETUP_FLOOR ?= -30
+ROUTE_HOLD_FLOOR ?= -10
+
+route: cts
+	@flow/stamp.sh $(STAMPS)/route $(ROUTE_INPUTS) && echo "route: inputs unchanged" || \
+	  $(MAKE) --no-print-directory do-route
+
+do-route:
+	rm -rf $(BUILD)/route $(STAMPS)/final
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	cp $(BUILD)/cts/lorca_dfa.odb $(FLOW_RESULTS)/4_cts.odb
+	cp $(BUILD)/cts/lorca_dfa.sdc $(FLOW_RESULTS)/4_cts.sdc
+	$(FLOW_MAKE) do-5_1_grt
+	mkdir -p $(BUILD)/route/global
+	grep -A12 "Final congestion report" $(FLOW_WORK)/logs/asap7/lorca_dfa/base/5_1_grt.log | tail -n 12
+	$(MAKE) --no-print-directory stage-timing STAGE=route/global ODB=$(FLOW_RESULTS)/5_1_grt.odb PARASITICS=global_routing \
+	  TIMING_MODES=flow
+	@awk -v setup=$(ROUTE_SETUP_FLOOR) -v hold=$(ROUTE_HOLD_FLOOR) \
+	  '/^mode/ { if ($$7 < setup || $$14 < hold) bad = 1 } END { exit bad }' $(BUILD)/route/global/timing_flow.txt || \
+	  { echo "route: timing at global route is too far off for detailed routing"; exit 1; }
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $(BUILD)/route/lorca_dfa.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(BUILD)/route/lorca_dfa.sdc
+	ODB_FILE=$(FLOW_RESULTS)/5_route.odb DEF_FILE=$(BUILD)/route/lorca_dfa.def $(LAYOUT_TCL) flow/write_def.tcl
+	@echo "route: $$(grep -c 'violation type' $(FLOW_WORK)/reports/asap7/lorca_dfa/base/5_route_drc.rpt 2>/dev/null || echo 0) router violations"
+	$(MAKE) --no-print-directory stage-timing STAGE=route ODB=$(FLOW_RESULTS)/5_route.odb PARASITICS=extract
+	$(MAKE) --no-print-directory stage-clocks STAGE=route PARASITICS=extract
+	$(MAKE) --no-print-directory check-floorplan STAGE=route
+	flow/stamp.sh -w $(STAMPS)/route $(ROUTE_INPUTS)
+
+# FINISH: the final database, DEF and GDS merged with the kit's cells
+final: route
+	@flow/stamp.sh $(STAMPS)/final $(FINAL_INPUTS) && echo "final: inputs unchanged" || \
+	  $(MAKE) --no-print-directory do-final
+
+do-final:
+	rm -rf $(BUILD)/final
+	rm -f $(FLOW_RESULTS)/6_*
+	cp $(BUILD)/route/lorca_dfa.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(BUILD)/route/lorca_dfa.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(BUILD)/final
+	for kind in odb def gds v sdc; do cp $(FLOW_RESULTS)/6_final.$$kind $(BUILD)/final/lorca_dfa.$$kind; done
+	grep -E "PSM-|Worstcase voltage|Average IR|Worstcase IR|Percentage drop" $(FLOW_WORK)/logs/asap7/lorca_dfa/base/6_report.log || true
+	$(MAKE) --no-print-directory check-floorplan STAGE=final
+	MIX_DEF=$(BUILD)/final/lorca_dfa.def openroad -exit -no_splash -no_init scripts/cell_mix.tcl \
+	  > $(BUILD)/final/cell_mix.txt 2>&1 || true
+	@grep "^CELL\|^FIGURE" $(BUILD)/final/cell_mix.txt
+	flow/stamp.sh -w $(STAMPS)/final $(FINAL_INPUTS)
+
+# STAGE REPORTS: setup and hold of each mode at both corners, and the clock
+# arrivals at registers, port registers and macros at each corner
+TIMING_MODES ?= $(MODES)
+stage-timing:
+	@mkdir -p $(BUILD)/$(STAGE)
+	@for mode in $(TIMING_MODES); do \
+	  ODB_FILE=$(ODB) REPORT_DIR=$(BUILD)/$(STAGE) TIMING_MODE=$$mode TIMING_TREE=1 TIMING_PARASITICS=$(PARASITICS) \
+	    $(OWN_SESSION) $(LAYOUT_TCL) flow/report_timing.tcl > $(BUILD)/$(STAGE)/timing_$$mode.log 2>&1 || \
+	    { tail $(BUILD)/$(STAGE)/timing_$$mode.log; exit 1; }; \
+	  grep "^TIMING: mode" $(BUILD)/$(STAGE)/timing_$$mode.log; \
+	done
+
+stage-clocks:
+	@for mode in func shift; do for corner in slow fast; do \
+	  CLOCK_DEF=$(BUILD)/$(STAGE)/lorca_dfa.def CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_PARASITICS=$(PARASITICS) \
+	    openroad -exit -no_splash -no_init -threads 8 scripts/clock_report.tcl \
+	    > $(BUILD)/$(STAGE)/clocks_$${mode}_$$corner.txt 2>&1 || true; \
+	  grep "^CLOCK" $(BUILD)/$(STAGE)/clocks_$${mode}_$$corner.txt | grep -v " macro " || \
+	    { tail $(BUILD)/$(STAGE)/clocks_$${mode}_$$corner.txt; exit 1; }; \
+	done; done
+
 # OWN CHECKS of a stage's DEF against the floorplan and scan targets
 check-floorplan:
 	CHECK_DEF=$(BUILD)/$(STAGE)/lorca_dfa.def CHECK_CONFIG=flow/config.mk CHECK_STAGE=$(STAGE) \
@@ -100,3 +206,54 @@ check-floorplan:
 	  scripts/check_floorplan.tcl > $(BUILD)/$(STAGE)/check_floorplan.txt 2>&1 || true
 	@grep -v "^\[INFO\|^read\|^OpenROAD\|^Features\|^This program\|^Components" $(BUILD)/$(STAGE)/check_floorplan.txt
 	@grep -q "^FLOORPLAN CHECK PASS" $(BUILD)/$(STAGE)/check_floorplan.txt
+
+# SIGN-OFF
+# The sign-off command judges what the targets above build. Each partial run
+# gets its own output folder, since a run empties its folder first.
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/lorca_dfa.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: lock function early ci signoff signoff-timing own-checks
+
+lock:
+	$(SIGNOFF) lock
+
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/lorca_dfa.def --out $(SIGNOFF_OUT)/early
+
+# Timing groups alone, between layouts
+TIMING_CHECKS := slack,electrical,clocks,sdc,constrained,exceptions,parasitics,corners
+signoff-timing:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(TIMING_CHECKS) --out $(SIGNOFF_OUT)/timing
+
+# The whole sign-off on a layout built afresh, then the project's own checks
+# of the final layout. It needs about 30 GB, so nothing heavy runs beside it.
+signoff:
+	rm -rf $(STAMPS) $(FLOW_WORK) $(addprefix $(BUILD)/,synth floorplan place cts route final)
+	$(MAKE) --no-print-directory final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.rc
+	$(MAKE) --no-print-directory own-checks
+	@python3 -c "import json; print('signoff:', json.load(open('$(SIGNOFF_OUT)/full/report.json'))['verdict'])"
+	@test "$$(cat $(SIGNOFF_OUT)/full.rc)" = 0
+
+own-checks:
+	$(MAKE) --no-print-directory stage-clocks STAGE=final PARASITICS=extract
+	$(MAKE) --no-print-directory check-floorplan STAGE=final
+
+# CI: the RTL checks run beside the flow through global placement, then the
+# equivalence proof and the early constraint check on the placed design.
+ci:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/function.rc
+	@echo "ci: RTL checks started in the background, log in $(SIGNOFF_OUT)/function.log"
+	@( $(MAKE) --no-print-directory function > $(SIGNOFF_OUT)/function.log 2>&1; echo $$? > $(SIGNOFF_OUT)/function.rc ) &
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early
+	@while [ ! -f $(SIGNOFF_OUT)/function.rc ]; do sleep 10; done
+	@tail -n 20 $(SIGNOFF_OUT)/function.log
+	@test "$$(cat $(SIGNOFF_OUT)/function.rc)" = 0

@@ -13,8 +13,10 @@ clock loads the rule memories and reads status. A March C- BIST covers every
 SRAM, and the block has full scan.
 
 The design is one flat level in ASAP7 at 1.0 GHz. ``LANES`` is the sizing
-parameter (planned 4, accepted 3 to 5). At ``LANES`` = 4 the block has 18 SRAM
-macros and sustains 4 bytes per cycle (32 Gb/s) with 24 active streams.
+parameter (planned 4, accepted 3 to 5), and trial synthesis set it to 3 (see
+Sizing). At ``LANES`` = 3 the block has 14 SRAM macros and sustains 3 bytes per
+cycle (24 Gb/s) with 18 active streams. Every figure below that depends on
+``LANES`` is given as a formula or for ``LANES`` = 3.
 
 The ports, registers and the outcome of every request that can meet another
 are specified in the interface notes (``doc/interface.rst``). This document
@@ -26,7 +28,7 @@ Parameters
 =================  =======  =================================================
 Name               Value    Meaning
 =================  =======  =================================================
-``LANES``          4        walk lanes (3 to 5 accepted)
+``LANES``          3        walk lanes (3 to 5 accepted)
 ``SLOTS``          6        stream contexts in a lane, equal to the loop length
 ``TAGS``           64       stream tags (``s_axis_tid`` is 6 bits)
 ``RW``             26       transition result width
@@ -137,8 +139,8 @@ Match list  ``fakeram_256x64``  16.72 x 42    2 shared   128-bit match list, low
 =========== =================== ============= ========== =================================
 
 Every lane holds the same rule image, so a stream can be dealt to any lane,
-and a rule write goes to every lane. Macro area at ``LANES`` = 4 is
-16,854 um2. Reads take 218 ps from the clock (240 ps with the 10% derate), and
+and a rule write goes to every lane. Macro area is ``3862.3*LANES + 1404.5``
+um2, 12,991.5 um2 at ``LANES`` = 3. Reads take 218 ps from the clock (240 ps with the 10% derate), and
 inputs need 50 ps of setup and hold. Read data is valid for one cycle after
 the read and is registered in that cycle. The macros' own simulation models OR
 writes and drive X after a cycle without ``ce_in``, so the project uses its own
@@ -310,7 +312,7 @@ Cycle    Event
 =======  ==============================================================
 
 The result is visible at the east port in cycle 11, which meets the limit of
-11 cycles. Delivery to the farthest lane crosses up to 180 um, so delivery has
+11 cycles. Delivery to the farthest lane crosses over 100 um, so delivery has
 its own cycle (cycle 2) from the start, and the FIFO adds no cycle because its
 head register is the output register.
 
@@ -629,6 +631,28 @@ Utilization is defined here as standard-cell area at the floorplan over the
 core area that macros do not cover. It starts at 54%, with width over height
 near 1.6. OpenROAD's own figure counts the macros, so the project's script
 reports this one.
+
+Sizing
+------
+
+The first synthesis at the slow corner counted the cells at ``LANES`` = 4 and
+at 3, logic cells only (buffers and ties aside). ``LANES`` is set within 3 to
+5 to come nearest 50,000 cells.
+
+=======================================  ==============  ==============
+Synthesis                                ``LANES`` = 4   ``LANES`` = 3
+=======================================  ==============  ==============
+First RTL                                56,129          46,257
+Data-register resets removed             55,505          44,927
+=======================================  ==============  ==============
+
+Three lanes come nearest, by 2,386 cells in the first row and by 432 in the
+second, so ``LANES`` = 3. About a quarter of the cells are inverters behind the
+kit's flops, which have only an inverted output, because synthesis keeps every
+register's polarity for the equivalence proof. With three lanes the macro
+stack (leaf 84 um under node 42 um) still sets a core about 134 um tall, so
+the outline at 54% comes out near 1.5:1 rather than 1.6:1, with the strips as
+narrow as routing allows (see the floorplan record under ``runs/``).
 
 Power
 -----

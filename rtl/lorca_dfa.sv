@@ -1,6 +1,6 @@
 // Ternary-rule DFA scan engine: top level with instances and wiring only.
 module lorca_dfa #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                clk,
   input  logic                rst_n,
