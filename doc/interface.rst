@@ -32,7 +32,11 @@ other than zero is legal. ``s_axis_tuser[11:0]`` is read only on a first
 beat.
 
 ``s_axis_tready`` is low while the core is in reset, while ``CTRL.EN`` is
-clear, and while both ingress entries are full.
+clear, and while both ingress entries are full. ``CTRL.EN`` is clear after a
+core reset, so the ingress opens only when software sets it.
+
+Each tag's epoch is 0 after a core reset, and every first beat toggles it, so
+the first stream on a tag carries epoch 1.
 
 Transition results (east edge, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -154,8 +158,10 @@ Offset    Name             Access  Contents
 ========  ===============  ======  ============================================
 
 RO registers reject writes. RC counters are 32 bits, saturate at
-``0xFFFFFFFF``, and a write of any value clears them. Every register, counter
-and staging word is zero after a core reset, ``ID`` aside.
+``0xFFFFFFFF``, and a write of any value clears them. A clear wins over an
+event in the same cycle. Every register, counter and staging word is zero
+after a core reset, except ``ID`` and ``STATUS.IDLE``, which reads 1 once the
+engine is empty.
 
 ``STATUS.IDLE`` is set when the ingress buffer is empty, no slot is bound,
 and no result or report is in flight. ``BIST_DONE``, ``BIST_PASS`` and
@@ -212,7 +218,8 @@ First beat for a tag whose slot still drains    Appended to the same slot with i
 First beat for an open tag                      The old stream ends (``CNT_TRUNC``), the new one
                                                 starts; no result marks the old stream's end.
 Beat without first flag, tag not open           Dropped, ``CNT_NOSTART``.
-Beat with TKEEP zero                            Dropped, ``CNT_NULL``; the stream's state is kept.
+Beat with TKEEP zero                            Dropped, ``CNT_NULL``, with no other effect: a first
+                                                beat opens nothing and a TLAST beat closes nothing.
 Two ingress beats of one tag                    Placed in arrival order.
 Two ingress beats of different tags             The older is placed first if it can be; otherwise
                                                 the younger may pass it, at most ``PASS_LIMIT``
@@ -233,19 +240,23 @@ is in flight                                    unaffected.
 ``CTRL.EN`` set during a march                  The ingress stays closed until the march ends.
 Rule command during a march                     Rejected.
 APB access while the core is in reset           Ends with PSLVERR, no effect.
-Core reset during an APB access                 The access ends with PSLVERR. A register write may
-                                                have landed, but the reset then clears it. A rule
-                                                write that met the reset leaves its entry
-                                                undefined in every lane, and software must
-                                                rewrite it before traffic resumes.
+Core reset during an APB access                 The access ends with PSLVERR when ``rst_n`` falls at
+                                                least four ``pclk`` cycles before the access would
+                                                have ended. A later reset can end it with OKAY,
+                                                because the reset flag crosses a synchronizer; a
+                                                register write has then landed and the reset clears
+                                                it. A rule write that met the reset leaves its entry
+                                                undefined in every lane, and software must rewrite
+                                                it before traffic resumes.
 Core reset in mid-traffic                       Everything in flight is lost (see the plan).
                                                 After the reset the parser must start every
                                                 stream with a first beat.
 APB reset during an access                      The access is abandoned without a response; a
                                                 write that already reached the core lands.
 Access in the first cycle after a reset ends    APB: served once ``apb_pready`` rises.
-                                                Ingress: ``s_axis_tready`` rises at the end of
-                                                the core's 64-cycle reset stretch.
+                                                Ingress: ``s_axis_tready`` stays low through the
+                                                core's 64-cycle reset stretch and until software
+                                                sets ``CTRL.EN``.
 ==============================================  ==================================================
 
 Parser rules

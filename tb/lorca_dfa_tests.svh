@@ -1,0 +1,1111 @@
+  // TEST SELECTION
+  function automatic real test_watchdog(string name);
+    case (name)
+      "workload": return 300000.0;
+      "latency":  return 200000.0;
+      "random":   return 400000.0;
+      "streams":  return 600000.0;
+      "resets":   return 600000.0;
+      "bist":     return 800000.0;
+      "apb":      return 600000.0;
+      "rates":    return 400000.0;
+      "tcam":     return 300000.0;
+      "scan":     return 300000.0;
+      default:    return 100000.0;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency":  test_latency();
+      "random":   test_random();
+      "streams":  test_streams();
+      "resets":   test_resets();
+      "bist":     test_bist();
+      "apb":      test_apb();
+      "rates":    test_rates();
+      "tcam":     test_tcam();
+      "scan":     test_scan();
+      default:    fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // RANDOM TRAFFIC
+  // Streams on a pool of tags with random TKEEP, TLAST, truncations and
+  // beats without a first flag. A beat with TKEEP zero is only sent inside
+  // an open stream and never as a first or TLAST beat.
+  bit traffic_stop = 1'b0;
+  bit traffic_done = 1'b0;
+  bit traffic_open[64] = '{default: 1'b0};
+  bit [11:0] traffic_state[64] = '{default: '0};
+
+  task automatic random_traffic(input int beats, input int tag_count, input int accept_pct, input bit shake_ready);
+    traffic_done = 1'b0;
+    for (int t = 0; t < 64; t++) traffic_open[t] = 1'b0;
+    for (int n = 0; n < beats && !traffic_stop; n++) begin
+      int tag = random.below(tag_count);
+      bit first;
+      bit last;
+      bit [7:0] keep;
+      int pick = random.below(100);
+      if (shake_ready && n % 100 == 0) begin
+        for (int i = 0; i < LANES; i++) result_ready_pct[i] = (random.below(4) == 0) ? 100 : 15 + random.below(80);
+        match_ready_pct = (random.below(4) == 0) ? 100 : 15 + random.below(80);
+      end
+      if (!traffic_open[tag]) begin
+        if (random.chance(5)) begin
+          // no first flag on a closed tag: dropped
+          bit [7:0] some = 8'(random.next());
+          send_beat({random.next(), random.next()}, (some == 0) ? 8'h01 : some, random.chance(30), 6'(tag),
+                    {1'b0, 12'(random.next())});
+          continue;
+        end
+        first = 1'b1;
+        traffic_state[tag] = setup.random_state(random);
+      end else begin
+        first = random.chance(6);
+        if (first) traffic_state[tag] = setup.random_state(random);
+      end
+      last = random.chance(25);
+      if (pick < 65) keep = 8'hFF;
+      else if (pick < 95 || first || last) begin
+        keep = 8'(random.next());
+        if (keep == 0) keep = 8'h80;
+      end else keep = 8'h00;
+      if (keep == 0) begin
+        send_beat({random.next(), random.next()}, 8'h00, 1'b0, 6'(tag), {1'b0, 12'(random.next())});
+      end else begin
+        send_stream_beat(tag, traffic_state[tag], first, last, keep, accept_pct);
+        traffic_open[tag] = !last;
+      end
+      if (random.chance(15)) idle_cycles(random.below(5));
+    end
+    traffic_done = 1'b1;
+  endtask
+
+  task automatic wait_traffic();
+    while (!traffic_done) @(posedge clk);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int tags[$];
+    real rate, report_rate;
+    longint window;
+    start_engine();
+    for (int t = 0; t < 6 * LANES; t++) tags.push_back(t);
+    feed(tags, 40, 12, 1'b1, 1'b1, rate, window, report_rate);
+    quiesce("workload");
+    $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE bytes_per_cycle %0.3f", rate);
+    $display("FIGURE cycles %0d", window);
+    $display("FIGURE window_from_ns %0.1f", feed_from_ns);
+    $display("FIGURE window_to_ns %0.1f", feed_to_ns);
+    $display("workload: %0.3f reports a cycle", report_rate);
+    if (rate < LANES - 0.02)
+      fail($sformatf("workload: %0.3f bytes a cycle with %0d streams, the plan states %0d", rate, 6 * LANES, LANES));
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    longint worst = 0;
+    longint loop_worst = 0;
+    start_engine();
+    for (int lane = 0; lane < LANES; lane++) begin
+      int tag = 8 + lane;
+      bit [11:0] state;
+      longint start;
+      // one bound slot on each lower lane sends the beat to this lane
+      for (int h = 0; h < lane; h++) begin
+        state = setup.random_state(random);
+        send_stream_beat(40 + h, state, 1'b1, 1'b0, 8'hFF, 20);
+        idle_cycles(3);
+      end
+      state = setup.random_state(random);
+      latency_seen[tag] = -1;
+      last_transfer[tag] = -1;
+      loop_tag = tag;
+      loop_gap_max = 0;
+      arm_on_accept[tag] = 1'b1;
+      start = cycle;
+      send_stream_beat(tag, state, 1'b1, 1'b1, 8'hFF, 20);
+      while (beats_done[tag] == 0 || model.results[tag].size() > 0) begin
+        @(posedge clk);
+        if (cycle - start > 2000) begin
+          fail($sformatf("latency: no result for the beat on lane %0d", lane));
+          break;
+        end
+      end
+      loop_tag = -1;
+      if (latency_seen[tag] < 0) fail($sformatf("latency: lane %0d result never seen", lane));
+      if (latency_lane[tag] != lane)
+        fail($sformatf("latency: the beat meant for lane %0d ran on lane %0d", lane, latency_lane[tag]));
+      $display("latency: lane %0d first result after %0d cycles, loop %0d cycles", latency_lane[tag],
+               latency_seen[tag], loop_gap_max);
+      if (latency_seen[tag] > worst) worst = latency_seen[tag];
+      if (loop_gap_max > loop_worst) loop_worst = loop_gap_max;
+      drain("latency");
+      wait_idle("latency");
+      beats_done[tag] = 0;
+    end
+    check_counters("latency");
+    $display("FIGURE port_latency_cycles %0d", worst);
+    $display("FIGURE state_loop_cycles %0d", loop_worst);
+    if (worst > 11) fail($sformatf("latency: %0d cycles from the west port to the east port, limit 11", worst));
+    if (loop_worst > 6) fail($sformatf("latency: %0d cycles between bytes of one stream, limit 6", loop_worst));
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    start_engine();
+    random_traffic(seed == 1 ? 700 : 900, seed == 1 ? 40 : 64, 30, 1'b1);
+    quiesce("random");
+  endtask
+
+  // STREAMS
+  // +part=NAME runs one part alone, for debugging
+  task automatic test_streams();
+    string part = "";
+    void'($value$plusargs("part=%s", part));
+    start_engine();
+    if (part == "" || part == "two_lanes") streams_two_lanes();
+    if (part == "" || part == "reused_tag") streams_reused_tag();
+    if (part == "" || part == "drain_race") streams_drain_race();
+    if (part == "" || part == "passing") streams_passing();
+    if (part == "" || part == "waiting") streams_waiting_stream();
+    if (part == "" || part == "epochs") streams_epoch_reports();
+    if (part == "" || part == "epoch_sweep") streams_epoch_sweep();
+    quiesce("streams");
+  endtask
+
+  // 64 open streams, then the 6*LANES whose first beat ran on lanes 0 and 1
+  // go active together.
+  task automatic streams_two_lanes();
+    int all_tags[$];
+    int active[$];
+    real rate, report_rate;
+    longint window;
+    for (int t = 0; t < 64; t++) all_tags.push_back(t);
+    feed_measure = 1'b0;
+    feed(all_tags, 1, 10, 1'b1, 1'b0, rate, window, report_rate);
+    feed_measure = 1'b1;
+    drain("streams: opening 64");
+    wait_idle("streams: opening 64");
+    for (int t = 0; t < 64 && active.size() < 6 * LANES; t++) if (last_lane[t] >= 0 && last_lane[t] <= 1) active.push_back(t);
+    for (int t = 0; t < 64 && active.size() < 6 * LANES; t++) if (last_lane[t] > 1) active.push_back(t);
+    feed(active, 24, 10, 1'b0, 1'b1, rate, window, report_rate);
+    drain("streams: active streams");
+    $display("FIGURE open64_bytes_per_cycle %0.3f", rate);
+    if (rate < LANES - 0.02)
+      fail($sformatf("streams: %0.3f bytes a cycle with %0d of 64 open streams active, the plan states %0d", rate,
+                     6 * LANES, LANES));
+  endtask
+
+  // Four streams reuse one tag under backpressure, each first beat two
+  // cycles after the TLAST beat before it, then one is truncated.
+  task automatic streams_reused_tag();
+    bit [11:0] state;
+    all_ready(35);
+    for (int s = 0; s < 4; s++) begin
+      int beats = 2 + random.below(2);
+      state = setup.random_state(random);
+      for (int b = 0; b < beats; b++) begin
+        bit [7:0] keep = random.chance(50) ? 8'hFF : 8'(random.next() | 1);
+        send_stream_beat(9, state, b == 0, b == beats - 1, keep, 40);
+      end
+      idle_cycles(2);
+    end
+    state = setup.random_state(random);
+    send_stream_beat(9, state, 1'b1, 1'b0, 8'hFF, 40);
+    send_stream_beat(9, state, 1'b0, 1'b0, 8'h3C, 40);
+    state = setup.random_state(random);
+    send_stream_beat(9, state, 1'b1, 1'b1, 8'hFF, 40);
+    drain("streams: reused tag");
+  endtask
+
+  // The stream's next beat lands in each cycle around the transfer of its
+  // slot's last result, on the nearest and the farthest lane.
+  task automatic streams_drain_race();
+    int lanes[2] = '{0, LANES - 1};
+    foreach (lanes[l]) begin
+      int lane = lanes[l];
+      for (int offset = -3; offset <= 6; offset++) begin
+        int tag = 20;
+        bit [11:0] state;
+        longint start;
+        all_ready(100);
+        for (int h = 0; h < lane; h++) begin
+          result_ready_pct[h] = 0;
+          state = setup.random_state(random);
+          send_stream_beat(50 + h, state, 1'b1, 1'b0, 8'hFF, 10);
+          idle_cycles(3);
+        end
+        result_ready_pct[lane] = -1;
+        @(posedge clk);
+        m_result_ready[lane] <= 1'b0;
+        state = setup.random_state(random);
+        send_stream_beat(tag, state, 1'b1, 1'b0, 8'hFF, 10);
+        idle_cycles(90);
+        @(negedge clk);
+        if (!m_result_valid[lane] || m_result_data[26*lane+20 +: 6] != 6'(tag))
+          fail($sformatf("streams: the stream meant for lane %0d is not at its head", lane));
+        // the holders may go, the next beat can bind anywhere
+        for (int h = 0; h < lane; h++) result_ready_pct[h] = 100;
+        @(posedge clk);
+        m_result_ready[lane] <= 1'b1;
+        // the eighth result leaves at the eighth edge from here
+        repeat (8 + offset - 1) @(posedge clk);
+        send_stream_beat(tag, state, 1'b0, 1'b1, 8'hFF, 10);
+        start = cycle;
+        while (model.results[tag].size() > 0) begin
+          @(posedge clk);
+          if (cycle - start > 2000) begin
+            fail($sformatf("streams: lane %0d offset %0d: the beat at the drain was not walked", lane, offset));
+            break;
+          end
+        end
+        all_ready(100);
+        drain("streams: drain race");
+        wait_idle("streams: drain race");
+      end
+    end
+  endtask
+
+  // A stream whose link is stalled fills its slot, and its next beat waits
+  // in the ingress buffer. A beat for another tag must pass it and reach
+  // an idle lane within the port latency.
+  task automatic streams_passing();
+    bit [11:0] state;
+    longint start;
+    int tag = 31;
+    all_ready(100);
+    result_ready_pct[0] = 0;
+    state = setup.random_state(random);
+    for (int b = 0; b < 4; b++) send_stream_beat(30, state, b == 0, b == 3, 8'hFF, 10);
+    idle_cycles(60);
+    latency_seen[tag] = -1;
+    arm_on_accept[tag] = 1'b1;
+    state = setup.random_state(random);
+    send_stream_beat(tag, state, 1'b1, 1'b1, 8'hFF, 10);
+    start = cycle;
+    while (latency_seen[tag] < 0 && cycle - start < 500) @(posedge clk);
+    $display("FIGURE stalled_ahead_latency_cycles %0d", latency_seen[tag]);
+    if (latency_seen[tag] < 0 || latency_seen[tag] > 11)
+      fail($sformatf("streams: a beat behind a stalled beat of another tag took %0d cycles to the east port, limit 11",
+                     latency_seen[tag]));
+    if (latency_lane[tag] == 0) fail("streams: the passing beat went to the stalled lane");
+    all_ready(100);
+    drain("streams: passing");
+    wait_idle("streams: passing");
+  endtask
+
+  // 6*LANES streams hold every slot and one more stream's one beat waits for one.
+  // At most PASS_LIMIT beats may pass it, plus the one left waiting beside it.
+  // Once placed, its first byte may wait up to five cycles for its turn in
+  // the lane, so only beats taken 16 cycles or more before its first result
+  // are surely taken while it waited.
+  task automatic streams_waiting_stream();
+    int tags[$];
+    real rate, report_rate;
+    longint window;
+    int waiting = 40;
+    int passed = 0;
+    longint start;
+    all_ready(100);
+    for (int t = 0; t < 6 * LANES; t++) tags.push_back(t);
+    history_on = 1'b1;
+    accept_history.delete();
+    inject_tag = waiting;
+    latency_seen[waiting] = -1;
+    feed(tags, 14, 10, 1'b1, 1'b1, rate, window, report_rate);
+    history_on = 1'b0;
+    start = cycle;
+    while (latency_seen[waiting] < 0 && cycle - start < 5000) @(posedge clk);
+    if (latency_seen[waiting] < 0) fail("streams: the waiting stream was never served");
+    foreach (accept_history[i])
+      if (accept_history[i] > accept_cycle[waiting] && accept_history[i] <= accept_cycle[waiting] + latency_seen[waiting] - 16)
+        passed++;
+    $display("FIGURE waiting_stream_cycles %0d", latency_seen[waiting]);
+    $display("FIGURE waiting_stream_passed %0d", passed);
+    if (passed > PASS_LIMIT + 1)
+      fail($sformatf("streams: %0d beats were taken while a waiting beat had no slot, at most %0d may pass", passed,
+                     PASS_LIMIT));
+    drain("streams: waiting stream");
+    wait_idle("streams: waiting stream");
+  endtask
+
+  // Three short streams on one tag with the match link stalled: the third
+  // takes the first one's epoch and must wait until its reports have left.
+  task automatic streams_epoch_reports();
+    bit [11:0] state;
+    int done_before;
+    all_ready(100);
+    match_ready_pct = 0;
+    for (int s = 0; s < 3; s++) begin
+      state = setup.random_state(random);
+      send_stream_beat(50, state, 1'b1, 1'b1, 8'hFF, 100);
+    end
+    done_before = beats_done[51];
+    state = setup.random_state(random);
+    send_stream_beat(51, state, 1'b1, 1'b1, 8'hFF, 0);
+    idle_cycles(300);
+    if (beats_done[51] == done_before) fail("streams: a stream behind a held first beat was not served");
+    match_ready_pct = 100;
+    drain("streams: epochs");
+    wait_idle("streams: epochs");
+  endtask
+
+  // Short streams on one tag, each first beat a set number of cycles after
+  // the beat before it, with every byte accepting and both links pushed
+  // back, so that each first beat meets the stream two before in a
+  // different stage.
+  task automatic streams_epoch_sweep();
+    bit [11:0] state;
+    for (int gap = 0; gap < 8; gap++) begin
+      for (int i = 0; i < LANES; i++) result_ready_pct[i] = 40 + 8 * gap;
+      match_ready_pct = 25 + 10 * gap;
+      for (int s = 0; s < 5; s++) begin
+        bit [7:0] keep = (s % 2 == 0) ? 8'h01 : 8'h81;
+        state = setup.random_state(random);
+        send_stream_beat(52, state, 1'b1, 1'b1, keep, 100);
+        idle_cycles(gap);
+      end
+    end
+    drain("streams: epoch sweep");
+    wait_idle("streams: epoch sweep");
+  endtask
+
+  // RESETS
+  task automatic test_resets();
+    bit [31:0] data;
+    bit error, done;
+    bit [11:0] state;
+    real rise_ns;
+    start_engine();
+
+    // core reset alone in mid-traffic, with tag 5 open
+    traffic_stop = 1'b0;
+    fork
+      random_traffic(400, 32, 30, 1'b1);
+    join_none
+    idle_cycles(200);
+    traffic_stop = 1'b1;
+    wait_traffic();
+    traffic_stop = 1'b0;
+    state = setup.random_state(random);
+    send_stream_beat(5, state, 1'b1, 1'b0, 8'hFF, 30);
+    idle_cycles(4);
+    if (model.pending_results() == 0) fail("resets: nothing in flight at the core reset");
+    core_reset(12);
+    rise_ns = $realtime;
+    all_ready(100);
+    // an access in the first cycle after rst_n rises finds the core in its stretch
+    apb_access(1'b0, REG_ID, '0, data, error, done);
+    if (!done || !error || data != 0)
+      fail($sformatf("resets: access in the first cycle after the core reset: done %0b error %0b data %08h", done,
+                     error, data));
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      real begun = $realtime;
+      apb_access(1'b0, REG_ID, '0, data, error, done);
+      if (done && !error) begin
+        if (begun < rise_ns + (STRETCH - 2) * period_ns)
+          fail($sformatf("resets: an access begun %0.1f ns after rst_n rose was served inside the stretch",
+                         begun - rise_ns));
+        if (data != ID_VALUE) fail($sformatf("resets: ID reads %08h after the core reset", data));
+        break;
+      end
+    end
+    if (s_axis_tready) fail("resets: s_axis_tready high after a core reset with CTRL.EN clear");
+    apb_expect(REG_CTRL, 0, "resets: CTRL after the core reset");
+    check_counters("resets: after the core reset");
+
+    // the first beat after the reset, without and with the first flag
+    enable(1'b1);
+    state = setup.random_state(random);
+    send_stream_beat(5, state, 1'b0, 1'b0, 8'hFF, 30);
+    send_stream_beat(6, state, 1'b0, 1'b1, 8'h0F, 30);
+    state = setup.random_state(random);
+    send_stream_beat(5, state, 1'b1, 1'b0, 8'hFF, 30);
+    // a stream without TLAST, then a new first beat
+    send_stream_beat(5, state, 1'b0, 1'b0, 8'hF0, 30);
+    state = setup.random_state(random);
+    send_stream_beat(5, state, 1'b1, 1'b1, 8'hFF, 30);
+    quiesce("resets: first beats after the core reset");
+    if (model.nostart != 2 || model.trunc != 1) fail("resets: the directed drops and truncation did not happen");
+
+    // APB reset alone in mid-traffic, then an access in its first cycle after
+    fork
+      random_traffic(250, 24, 30, 1'b0);
+    join_none
+    idle_cycles(200);
+    @(posedge pclk);
+    presetn <= 1'b0;
+    repeat (6) @(posedge pclk);
+    presetn <= 1'b1;
+    apb_access(1'b0, REG_ID, '0, data, error, done);
+    if (!done || error || data != ID_VALUE)
+      fail($sformatf("resets: access in the first cycle after the APB reset: done %0b error %0b data %08h", done,
+                     error, data));
+    wait_traffic();
+    quiesce("resets: APB reset in mid-traffic");
+
+    // APB reset during a write: no response; a write that reached the core lands
+    begin
+      bit [31:0] marker = 32'hC0DE_0003;
+      fork
+        apb_access(1'b1, REG_RULE_WDATA0 + 16'd12, marker, data, error, done);
+        begin
+          repeat (4) @(posedge pclk);
+          presetn <= 1'b0;
+          repeat (4) @(posedge pclk);
+          presetn <= 1'b1;
+        end
+      join
+      if (done) fail("resets: an access cut by the APB reset still got a response");
+      repeat (2) @(posedge pclk);
+      apb_read(REG_RULE_WDATA0 + 16'd12, data);
+      if (data != 0 && data != marker) fail($sformatf("resets: staging word 3 reads %08h after the APB reset", data));
+      staging[3] = data;
+    end
+
+    resets_apb_phases();
+    resets_rule_write();
+
+    fork
+      random_traffic(200, 24, 30, 1'b1);
+    join_none
+    wait_traffic();
+    quiesce("resets: traffic after the rewrite");
+  endtask
+
+  // Core reset in each phase of an APB write and of a read. Each write
+  // carries its own marker, so a late or repeated landing shows. The reset
+  // reaches the APB side through a synchronizer, so PSLVERR is required
+  // only where the reset comes four pclk cycles or more before the access
+  // would end. Later, either response is taken, but nothing may land.
+  task automatic resets_apb_phases();
+    bit [31:0] data;
+    bit error, done;
+    real reset_ns;
+    int length;
+    apb_write(REG_RULE_WDATA0 + 16'd8, 32'h1);
+    length = $rtoi((apb_end_ns - apb_setup_ns) / pclk_ns + 0.5);
+    staging[2] = 32'h1;
+    $display("resets: an APB write takes %0d pclk cycles from its setup edge", length);
+    for (int phase = 0; phase <= length; phase++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        bit write = (kind != 2);
+        bit [15:0] address = (kind == 0) ? REG_RULE_WDATA0 + 16'd8 : (kind == 1) ? REG_CTRL : REG_RULE_WDATA0 + 16'd4;
+        bit [31:0] marker = (kind == 0) ? 32'hA500_0000 | phase : 32'h1;
+        if (kind == 2) begin
+          apb_write(REG_RULE_WDATA0 + 16'd4, 32'h5A5A_0000 | phase);
+          staging[1] = 32'h5A5A_0000 | phase;
+        end
+        fork
+          apb_access(write, address, marker, data, error, done);
+          begin
+            repeat (phase + 1) @(posedge pclk);
+            @(posedge clk);
+            rst_n <= 1'b0;
+            reset_ns = $realtime;
+            repeat (10) @(posedge clk);
+            rst_n <= 1'b1;
+          end
+        join
+        if (!done) fail($sformatf("resets: phase %0d kind %0d: the access never ended", phase, kind));
+        if (phase + 4 <= length && !error)
+          fail($sformatf("resets: %s of %03h with a core reset %0.1f ns after its setup edge ended without PSLVERR at %0.1f ns",
+                         write ? "write" : "read", address, reset_ns - apb_setup_ns, apb_end_ns - apb_setup_ns));
+        if (!write && error && data != 0)
+          fail($sformatf("resets: failed read at phase %0d returned %08h", phase, data));
+        if (!write && !error && data != (32'h5A5A_0000 | phase))
+          fail($sformatf("resets: read at phase %0d returned %08h", phase, data));
+        wait_core_ready();
+        apb_expect(address, 0, $sformatf("resets: %03h after a core reset in phase %0d", address, phase));
+        apb_expect(REG_RULE_WDATA0 + 16'd8, 0, "resets: staging word 2 after the reset");
+        if (s_axis_tready) fail("resets: the ingress opened after a core reset");
+        check_counters($sformatf("resets: counters after a core reset in phase %0d", phase));
+        // nothing lands late
+        idle_cycles(100);
+        apb_expect(address, 0, $sformatf("resets: %03h a while after a core reset in phase %0d", address, phase));
+      end
+    end
+  endtask
+
+  // A rule write cut by a core reset; the entry is rewritten and read back
+  // from every lane.
+  task automatic resets_rule_write();
+    bit [31:0] data;
+    bit error, done;
+    int leaf = -1;
+    bit [127:0] word;
+    for (int a = 0; a < 256 && leaf < 0; a++) if (setup.builder.leaf_used[a]) leaf = a;
+    word = setup.image.bucket[leaf][127:0];
+    for (int w = 0; w < 4; w++) begin
+      apb_write(REG_RULE_WDATA0 + 16'(4 * w), word[32*w +: 32]);
+      staging[w] = word[32*w +: 32];
+    end
+    fork
+      apb_access(1'b1, REG_RULE_CMD, rule_cmd(8'(leaf), TARGET_LEAF_LO, 1'b0, 0, 0), data, error, done);
+      begin
+        repeat (3) @(posedge pclk);
+        @(posedge clk);
+        rst_n <= 1'b0;
+        repeat (10) @(posedge clk);
+        rst_n <= 1'b1;
+      end
+    join
+    wait_core_ready();
+    rule_write(TARGET_LEAF_LO, 8'(leaf), word);
+    rule_check(TARGET_LEAF_LO, 8'(leaf), "resets: rewritten leaf");
+    enable(1'b1);
+  endtask
+
+  // BIST
+  function automatic string macro_path(int macro);
+    string kinds[4] = '{"u_class", "u_node", "u_leaf_lo", "u_leaf_hi"};
+    if (macro < 4 * LANES) return $sformatf("gen_lane[%0d].u_lane.%s", macro / 4, kinds[macro % 4]);
+    return (macro == 4 * LANES) ? "u_match_engine.u_list_lo" : "u_match_engine.u_list_hi";
+  endfunction
+
+  function automatic int macro_width(int macro);
+    if (macro >= 4 * LANES) return 64;
+    case (macro % 4)
+      0: return 32;
+      1: return 64;
+      default: return 128;
+    endcase
+  endfunction
+
+  task automatic run_march(input bit by_pin, input bit [MACROS-1:0] expected, input string what,
+                           input bit start_again = 1'b0);
+    bit [31:0] status, fails;
+    longint start;
+    bit done_before = bist_done;
+    start = cycle;
+    if (by_pin) begin
+      @(posedge clk);
+      bist_start <= 1'b1;
+      repeat (4) @(posedge clk);
+      bist_start <= 1'b0;
+    end else begin
+      apb_write(REG_BIST_CMD, 32'h1);
+    end
+    // the march starts where bist_done falls, if it was high
+    if (done_before) begin
+      while (bist_done) begin
+        @(negedge clk);
+        if (cycle - start > 200) begin
+          fail($sformatf("%s: bist_done did not fall at the start", what));
+          break;
+        end
+      end
+      start = bist_done_fall;
+    end
+    // A second start during the march: the notes do not say whether it is
+    // refused, so only the march's own outcome is checked.
+    if (start_again) begin
+      idle_cycles(500);
+      apb_write(REG_BIST_CMD, 32'h1);
+      @(posedge clk);
+      bist_start <= 1'b1;
+      repeat (4) @(posedge clk);
+      bist_start <= 1'b0;
+    end
+    while (!bist_done) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("%s: the march never ended", what));
+        break;
+      end
+    end
+    $display("%s: march took %0d cycles", what, cycle - start);
+    if (cycle - start < 2560) fail($sformatf("%s: march of %0d cycles, 2560 operations", what, cycle - start));
+    if (bist_pass != (expected == 0)) fail($sformatf("%s: bist_pass %0b", what, bist_pass));
+    read_status(status);
+    if (!status[BIST_DONE] || status[BIST_PASS] != (expected == 0) || status[BIST_BUSY] ||
+        (status[BIST_REFUSED] && !start_again))
+      fail($sformatf("%s: STATUS %02h", what, status));
+    apb_read(REG_BIST_FAIL, fails);
+    if (fails != 32'(expected)) fail($sformatf("%s: BIST_FAIL %05h, expected %05h", what, fails, expected));
+    model.image.clear();
+  endtask
+
+  task automatic expect_refused(input bit by_pin, input bit [31:0] fails_before, input bit done_before,
+                                input string what);
+    bit [31:0] status, fails;
+    if (by_pin) begin
+      @(posedge clk);
+      bist_start <= 1'b1;
+      repeat (4) @(posedge clk);
+      bist_start <= 1'b0;
+    end else begin
+      apb_write(REG_BIST_CMD, 32'h1);
+    end
+    idle_cycles(30);
+    read_status(status);
+    if (!status[BIST_REFUSED] || status[BIST_BUSY]) fail($sformatf("%s: STATUS %02h, the start is not refused", what, status));
+    if (bist_done != done_before) fail($sformatf("%s: bist_done changed", what));
+    apb_read(REG_BIST_FAIL, fails);
+    if (fails != fails_before) fail($sformatf("%s: BIST_FAIL changed to %05h", what, fails));
+  endtask
+
+  task automatic test_bist();
+    bit [31:0] status;
+    bit [31:0] data;
+    bit [11:0] state;
+    start_engine();
+    random_traffic(120, 24, 30, 1'b0);
+    quiesce("bist: traffic before");
+    enable(1'b0);
+    wait_idle("bist");
+
+    run_march(1'b1, '0, "bist: clean march");
+    // the zeroed image sends every byte to the miss state
+    enable(1'b1);
+    random_traffic(60, 16, -1, 1'b0);
+    quiesce("bist: traffic on the zeroed image");
+    enable(1'b0);
+    wait_idle("bist");
+
+    for (int macro = 0; macro < MACROS; macro++) begin
+      sram_fault_pkg::stuck_instance = macro_path(macro);
+      sram_fault_pkg::stuck_bit = random.below(macro_width(macro));
+      sram_fault_pkg::stuck_value = random.chance(50);
+      run_march(macro % 2 == 1, MACROS'(1) << macro, $sformatf("bist: stuck bit %0d in %s", sram_fault_pkg::stuck_bit,
+                                                               macro_path(macro)), macro == 5);
+    end
+    sram_fault_pkg::stuck_instance = "";
+
+    // refused while enabled, and while traffic is in flight
+    enable(1'b1);
+    expect_refused(1'b0, 32'(MACROS'(1) << (MACROS - 1)), 1'b1, "bist: start while enabled");
+    expect_refused(1'b1, 32'(MACROS'(1) << (MACROS - 1)), 1'b1, "bist: pin start while enabled");
+    all_ready(0);
+    state = setup.random_state(random);
+    send_stream_beat(3, state, 1'b1, 1'b1, 8'hFF, -1);
+    idle_cycles(40);
+    enable(1'b0);
+    expect_refused(1'b0, 32'(MACROS'(1) << (MACROS - 1)), 1'b1, "bist: start with traffic in flight");
+    all_ready(100);
+    drain("bist: refused start");
+    wait_idle("bist: refused start");
+
+    // during a march: rule commands rejected, the ingress stays closed
+    apb_write(REG_BIST_CMD, 32'h1);
+    read_status(status);
+    if (!status[BIST_BUSY] || status[BIST_REFUSED]) fail($sformatf("bist: STATUS %02h after an accepted start", status));
+    apb_expect_error(1'b1, REG_RULE_CMD, rule_cmd(8'h10, TARGET_NODE, 1'b0, 0, 0), "bist: rule command during a march");
+    enable(1'b1);
+    while (!bist_done) begin
+      @(negedge clk);
+      if (s_axis_tready) begin
+        fail("bist: the ingress opened during a march");
+        break;
+      end
+    end
+    idle_cycles(20);
+    @(negedge clk);
+    if (!s_axis_tready) fail("bist: the ingress stayed closed after the march");
+    if (!bist_pass) fail("bist: march after the refused starts failed");
+    model.image.clear();
+
+    // a core reset clears bist_done and bist_pass
+    core_reset(10);
+    wait_core_ready();
+
+    // reload and walk
+    load_image();
+    enable(1'b1);
+    random_traffic(200, 24, 30, 1'b1);
+    quiesce("bist: traffic after the reload");
+  endtask
+
+  // APB
+  task automatic test_apb();
+    bit [31:0] data;
+    bit [15:0] unmapped[$] = '{16'h014, 16'h018, 16'h01C, 16'h038, 16'h03C, 16'h05C, 16'h060, 16'h100, 16'h800, 16'hFFFC};
+    bit [15:0] unaligned[$] = '{16'h001, 16'h002, 16'h003, 16'h006, 16'h022, 16'h041};
+    bit [15:0] read_only[$] = '{REG_ID, REG_STATUS, REG_BIST_FAIL, REG_RULE_RDATA};
+    bit [15:0] counters[$] = '{REG_CNT_BEATS, REG_CNT_RESULTS, REG_CNT_MATCHES, REG_CNT_NOSTART, REG_CNT_TRUNC,
+                               REG_CNT_NULL, REG_CNT_MISS};
+    all_ready(100);
+    wait_core_ready();
+
+    // reset values
+    apb_expect(REG_ID, ID_VALUE, "apb: ID");
+    apb_expect(REG_CTRL, 0, "apb: CTRL");
+    apb_expect(REG_STATUS, 32'h1, "apb: STATUS");
+    apb_expect(REG_BIST_CMD, 0, "apb: BIST_CMD");
+    apb_expect(REG_BIST_FAIL, 0, "apb: BIST_FAIL");
+    apb_expect(REG_RULE_CMD, 0, "apb: RULE_CMD");
+    for (int w = 0; w < 4; w++) apb_expect(REG_RULE_WDATA0 + 16'(4 * w), 0, "apb: RULE_WDATA");
+    apb_expect(REG_RULE_RDATA, 0, "apb: RULE_RDATA");
+    foreach (counters[c]) apb_expect(counters[c], 0, "apb: counter");
+
+    // fields
+    apb_write(REG_CTRL, 32'hFFFF_FFFF);
+    apb_expect(REG_CTRL, 32'h1, "apb: CTRL holds only EN");
+    apb_write(REG_CTRL, 32'h0);
+    apb_expect(REG_CTRL, 32'h0, "apb: CTRL cleared");
+    for (int w = 0; w < 4; w++) begin
+      bit [31:0] pattern = 32'h1234_5678 ^ (32'h1111_1111 * w) ^ 32'hF0F0_0F0F;
+      apb_write(REG_RULE_WDATA0 + 16'(4 * w), pattern);
+      staging[w] = pattern;
+    end
+    for (int w = 0; w < 4; w++) apb_expect(REG_RULE_WDATA0 + 16'(4 * w), staging[w], "apb: RULE_WDATA readback");
+
+    // RO registers reject writes
+    foreach (read_only[r]) begin
+      bit [31:0] prior;
+      apb_read(read_only[r], prior);
+      apb_expect_error(1'b1, read_only[r], 32'hFFFF_FFFF, "apb: write of a RO register");
+      apb_expect(read_only[r], prior, "apb: RO register after a rejected write");
+    end
+
+    // unmapped and unaligned
+    foreach (unmapped[u]) begin
+      apb_expect_error(1'b0, unmapped[u], 0, "apb: unmapped read");
+      apb_expect_error(1'b1, unmapped[u], 32'h1, "apb: unmapped write");
+    end
+    foreach (unaligned[u]) begin
+      apb_expect_error(1'b0, unaligned[u], 0, "apb: unaligned read");
+      apb_expect_error(1'b1, unaligned[u], 32'h1, "apb: unaligned write");
+    end
+    apb_expect(REG_CTRL, 32'h0, "apb: CTRL after rejected writes");
+
+    load_image();
+    enable(1'b1);
+    apb_rule_faults();
+    apb_rule_lanes();
+    apb_counters();
+    apb_rule_writes_in_traffic();
+    apb_list_write_queued();
+    quiesce("apb");
+  endtask
+
+  task automatic apb_rule_faults();
+    bit [31:0] legal;
+    // a legal read command, read back
+    legal = rule_cmd(8'h5A, TARGET_NODE, 1'b1, 1, LANES - 1);
+    rule_spacing();
+    apb_write(REG_RULE_CMD, legal);
+    last_rule_cmd_ns = $realtime;
+    wait_rule_done("apb: legal read");
+    apb_expect(REG_RULE_CMD, legal, "apb: RULE_CMD readback");
+    for (int target = 5; target < 8; target++) begin
+      apb_expect_error(1'b1, REG_RULE_CMD, rule_cmd(8'h01, target, 1'b0, 0, 0), "apb: TARGET above 4");
+      apb_expect_error(1'b1, REG_RULE_CMD, rule_cmd(8'h01, target, 1'b1, 0, 0), "apb: read of TARGET above 4");
+    end
+    for (int lane = LANES; lane < 8; lane++)
+      apb_expect_error(1'b1, REG_RULE_CMD, rule_cmd(8'h01, TARGET_LEAF_LO, 1'b1, 0, lane), "apb: read of a lane above LANES");
+    for (int word = 2; word < 4; word++)
+      apb_expect_error(1'b1, REG_RULE_CMD, rule_cmd(8'h01, TARGET_NODE, 1'b1, word, 0), "apb: node read of word above 1");
+    for (int word = 1; word < 4; word++)
+      apb_expect_error(1'b1, REG_RULE_CMD, rule_cmd(8'h01, TARGET_CLASS, 1'b1, word, 0), "apb: class read of word above 0");
+    apb_expect(REG_RULE_CMD, legal, "apb: RULE_CMD after rejected commands");
+  endtask
+
+  // Write and read back each kind of entry on every lane, at entries the
+  // image does not reach, and one class word that it does.
+  task automatic apb_rule_lanes();
+    int free_leaf = -1;
+    int free_list = -1;
+    bit [127:0] word;
+    bit [31:0] saved;
+    for (int a = 255; a >= 0 && free_leaf < 0; a--) if (!setup.builder.leaf_used[a]) free_leaf = a;
+    for (int a = 255; a >= 0 && free_list < 0; a--) if (!setup.builder.list_used[a]) free_list = a;
+
+    saved = model.image.class_map[8'hC3];
+    rule_write(TARGET_CLASS, 8'hC3, {96'd0, ~saved});
+    rule_check(TARGET_CLASS, 8'hC3, "apb: class word");
+    rule_write(TARGET_CLASS, 8'hC3, {96'd0, saved});
+    rule_check(TARGET_CLASS, 8'hC3, "apb: class word restored");
+
+    word = {64'd0, 24'd0, random.next(), 8'(random.next())};
+    rule_write(TARGET_NODE, 8'hAB, word);
+    rule_check(TARGET_NODE, 8'hAB, "apb: node word");
+    word = {random.next(), random.next(), random.next(), random.next()};
+    rule_write(TARGET_LEAF_LO, 8'(free_leaf), word);
+    rule_check(TARGET_LEAF_LO, 8'(free_leaf), "apb: leaf low");
+    word = {random.next(), random.next(), random.next(), random.next()};
+    rule_write(TARGET_LEAF_HI, 8'(free_leaf), word);
+    rule_check(TARGET_LEAF_HI, 8'(free_leaf), "apb: leaf high");
+    word = {random.next(), random.next(), random.next(), random.next()};
+    rule_write(TARGET_LIST, 8'(free_list), word);
+    rule_check(TARGET_LIST, 8'(free_list), "apb: match list");
+    // the reached entries read back too
+    for (int a = 0; a < 256; a++)
+      if (setup.builder.node_used[a]) begin
+        rule_check(TARGET_NODE, 8'(a), "apb: loaded node word");
+        break;
+      end
+  endtask
+
+  task automatic apb_counters();
+    bit [15:0] counters[$] = '{REG_CNT_BEATS, REG_CNT_RESULTS, REG_CNT_MATCHES, REG_CNT_NOSTART, REG_CNT_TRUNC,
+                               REG_CNT_NULL, REG_CNT_MISS};
+    random_traffic(250, 24, 30, 1'b1);
+    quiesce("apb: traffic for the counters");
+    foreach (counters[c]) begin
+      bit [31:0] prior;
+      apb_read(counters[c], prior);
+      if (prior == 0 && counters[c] != REG_CNT_TRUNC) $display("apb: counter %03h was zero before its clear", counters[c]);
+      apb_write(counters[c], 32'hDEAD_BEEF);
+      apb_expect(counters[c], 0, "apb: counter after a write");
+      case (c)
+        0: model.beats = 0;
+        1: seen_results = 0;
+        2: seen_reports = 0;
+        3: model.nostart = 0;
+        4: model.trunc = 0;
+        5: model.nulls = 0;
+        default: model.misses = 0;
+      endcase
+      check_counters("apb: counters after one was cleared");
+    end
+  endtask
+
+  // Rule writes while traffic runs: entries the traffic does not reach,
+  // entries rewritten with their own content, and a change of one rule's
+  // flags, which bytes may show from the token on.
+  task automatic apb_rule_writes_in_traffic();
+    int free_leaf = -1;
+    int leaf = -1;
+    int rule = 0;
+    int node = -1;
+    bit [255:0] bucket;
+    traffic_stop = 1'b0;
+    for (int a = 0; a < 256 && free_leaf < 0; a++) if (!setup.builder.leaf_used[a]) free_leaf = a;
+    for (int a = 0; a < 256 && node < 0; a++) if (setup.builder.node_used[a]) node = a;
+    // the rule of the low leaf half that the traffic so far won most often
+    begin
+      int most = -1;
+      for (int k = 0; k < 1024; k++)
+        if (k % 4 < 2 && rule_hits[k] > most) begin
+          most = rule_hits[k];
+          leaf = k / 4;
+          rule = k % 4;
+        end
+    end
+    fork
+      random_traffic(400, 24, 30, 1'b1);
+    join_none
+    idle_cycles(300);
+    rule_write(TARGET_NODE, 8'hAC, {64'd0, 24'd0, random.next(), 8'(random.next())});
+    rule_write(TARGET_LEAF_HI, 8'(free_leaf), {random.next(), random.next(), random.next(), random.next()});
+    rule_write(TARGET_NODE, 8'(node), {64'd0, model.image.node[node]});
+    rule_write(TARGET_LEAF_LO, 8'(leaf), model.image.bucket[leaf][127:0]);
+    rule_write(TARGET_CLASS, 8'h41, {96'd0, model.image.class_map[8'h41]});
+    bucket = model.image.bucket[leaf];
+    bucket[64*rule + 54 +: 2] = ~bucket[64*rule + 54 +: 2];
+    window_leaf = 8'(leaf);
+    window_rule = rule;
+    window_flags = bucket[64*rule + 54 +: 2];
+    window_switched = '0;
+    window_new_seen = 0;
+    flags_window = 1'b1;
+    rule_write(TARGET_LEAF_LO, 8'(leaf), bucket[127:0]);
+    wait_traffic();
+    drain("apb: rule writes in traffic");
+    flags_window = 1'b0;
+    $display("apb: flags of rule %0d of bucket %02h changed in traffic, %0d results showed them ahead of the model",
+             rule, leaf, window_new_seen);
+    rule_check(TARGET_LEAF_LO, 8'(leaf), "apb: leaf after the change in traffic");
+    wait_idle("apb: rule writes in traffic");
+    check_counters("apb: rule writes in traffic");
+  endtask
+
+  // A match-list write while requests wait behind a stalled match link:
+  // the queued ones report the old list, the later ones the new.
+  task automatic apb_list_write_queued();
+    bit [11:0] state;
+    bit [31:0] status;
+    bit [7:0] index;
+    bit [127:0] list;
+    walk_t outcome;
+    bit [63:0] data;
+    all_ready(100);
+    match_ready_pct = 0;
+    // eight accepting bytes that stay in their state, all on one match-list entry
+    state = setup.states[1];
+    data = '0;
+    begin
+      bit found = 1'b0;
+      foreach (setup.states[i])
+        for (int b = 0; b < 256 && !found; b++) begin
+          outcome = model.image.walk(setup.states[i], 8'(b));
+          if (outcome.accept && outcome.next_state == setup.states[i]) begin
+            found = 1'b1;
+            state = setup.states[i];
+            index = outcome.index;
+            for (int k = 0; k < 8; k++) data[8*k +: 8] = 8'(b);
+          end
+        end
+      if (!found) begin
+        // fall back to any accepting byte; later bytes take what the walk gives
+        bit [11:0] walk_state = state;
+        make_bytes(walk_state, 8'hFF, 100, data);
+        outcome = model.image.walk(state, data[7:0]);
+        index = outcome.index;
+      end
+    end
+    $display("apb: match-list entry %0d rewritten behind eight waiting requests from state %03h", index, state);
+    send_beat(data, 8'hFF, 1'b1, 6'd45, {1'b1, state});
+    idle_cycles(100);
+    read_status(status);
+    if (status[IDLE]) fail("apb: STATUS.IDLE set with reports waiting");
+    list = ~model.image.match_list[index];
+    for (int w = 0; w < 4; w++) begin
+      apb_write(REG_RULE_WDATA0 + 16'(4 * w), list[32*w +: 32]);
+      staging[w] = list[32*w +: 32];
+    end
+    rule_spacing();
+    apb_write(REG_RULE_CMD, rule_cmd(index, TARGET_LIST, 1'b0, 0, 0));
+    last_rule_cmd_ns = $realtime;
+    model.image.match_list[index] = list;
+    read_status(status);
+    if (!status[RULE_BUSY]) fail("apb: the match-list write finished ahead of the queued requests");
+    apb_expect_error(1'b1, REG_RULE_CMD, rule_cmd(8'h00, TARGET_NODE, 1'b1, 0, 0), "apb: rule command while busy");
+    // after the command: the new list
+    send_beat(data, 8'hFF, 1'b1, 6'd46, {1'b1, state});
+    idle_cycles(60);
+    match_ready_pct = 100;
+    wait_rule_done("apb: queued match-list write");
+    drain("apb: queued match-list write");
+    rule_check(TARGET_LIST, index, "apb: match list after the queued write");
+    // back to the image's list
+    rule_write(TARGET_LIST, index, setup.image.match_list[index]);
+    wait_idle("apb: queued match-list write");
+  endtask
+
+  // RATES
+  task automatic test_rates();
+    int tags[$];
+    real rate, report_rate;
+    longint window;
+    int tag = 33;
+    bit [11:0] state;
+    longint start;
+    int bytes;
+    start_engine();
+    for (int t = 0; t < 6 * LANES; t++) tags.push_back(t);
+    feed(tags, 16, 100, 1'b1, 1'b1, rate, window, report_rate);
+    quiesce("rates: every byte accepting");
+    $display("FIGURE accept_all_bytes_per_cycle %0.3f", rate);
+    $display("FIGURE accept_all_reports_per_cycle %0.3f", report_rate);
+    if (report_rate < 0.98 || rate < 0.98 || rate > 1.02)
+      fail($sformatf("rates: every byte accepting gives %0.3f bytes and %0.3f reports a cycle, the plan states one",
+                     rate, report_rate));
+
+    // one stream as back-to-back beats
+    state = setup.random_state(random);
+    latency_seen[tag] = -1;
+    arm_on_accept[tag] = 1'b1;
+    start = cycle;
+    for (int b = 0; b < 12; b++) send_stream_beat(tag, state, b == 0, b == 11, 8'hFF, 10);
+    while (model.results[tag].size() > 0 && cycle - start < 5000) @(posedge clk);
+    bytes = 96;
+    // ready is high, so the first visible result is the first transfer
+    rate = real'(bytes - 1) / real'(last_transfer[tag] - (armed_cycle[tag] + latency_seen[tag]));
+    $display("FIGURE burst_bytes_per_cycle %0.4f", rate);
+    if (rate < 0.98 / 6.0 || rate > 1.02 / 6.0)
+      fail($sformatf("rates: a back-to-back stream runs at %0.4f bytes a cycle, the plan states 8 in 48", rate));
+    quiesce("rates: burst");
+  endtask
+
+  // DIRECTED CASE
+  task automatic test_tcam();
+    int listed = 0;
+    start_engine();
+    tcam_mode = 1'b1;
+    tcam_reports = 0;
+    for (int header = 0; header < 256; header++) begin
+      if (tcam_example_pkg::matched(8'(header)) != 0) listed++;
+      send_beat({56'd0, 8'(header)}, 8'h01, 1'b1, 6'(header % 64), {1'b1, tcam_example_pkg::STATE});
+    end
+    drain("tcam");
+    tcam_mode = 1'b0;
+    if (tcam_reports != listed) fail($sformatf("tcam: %0d reports, the rules list %0d headers", tcam_reports, listed));
+    $display("tcam: %0d headers, %0d with a match list", 256, listed);
+    quiesce("tcam");
+  endtask
+
+  // SCAN MODE
+  // With scan_mode high and scan_en low the block still works, with the APB
+  // domain on clk, the reset pins acting directly, and every SRAM read
+  // replaced by the wrapper's bypass register. Every lane receives the same
+  // tokens in the same cycle, so after a reset and without traffic each lane
+  // must read back the same word for every entry, whatever the bypass holds.
+  task automatic scan_resets();
+    @(posedge clk);
+    rst_n <= 1'b0;
+    presetn <= 1'b0;
+    send_abort = 1'b1;
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+    presetn <= 1'b1;
+    repeat (4) @(posedge clk);
+    send_abort = 1'b0;
+  endtask
+
+  task automatic test_scan();
+    int free_leaf = -1;
+    bit [31:0] data;
+    start_engine();
+    random_traffic(100, 24, 30, 1'b0);
+    quiesce("scan: traffic before");
+    for (int a = 255; a >= 0 && free_leaf < 0; a--) if (!setup.builder.leaf_used[a]) free_leaf = a;
+
+    // into scan mode: the APB port now runs on clk
+    @(posedge clk);
+    scan_mode <= 1'b1;
+    pclk_follows_clk = 1'b1;
+    scan_resets();
+    wait_core_ready();
+    for (int w = 0; w < 4; w++) begin
+      bit [31:0] pattern = random.next();
+      apb_write(REG_RULE_WDATA0 + 16'(4 * w), pattern);
+      apb_expect(REG_RULE_WDATA0 + 16'(4 * w), pattern, "scan: staging word");
+    end
+    apb_write(REG_CTRL, 32'h1);
+    apb_expect(REG_CTRL, 32'h1, "scan: CTRL");
+    apb_write(REG_CTRL, 32'h0);
+    for (int round = 0; round < 6; round++) begin
+      int target = (round % 3 == 0) ? TARGET_NODE : (round % 3 == 1) ? TARGET_LEAF_LO : TARGET_LEAF_HI;
+      bit [7:0] address = (target == TARGET_NODE) ? 8'hAD : 8'(free_leaf);
+      bit [31:0] seen[LANES][4];
+      int words = (target == TARGET_NODE) ? 2 : 4;
+      for (int w = 0; w < 4; w++) apb_write(REG_RULE_WDATA0 + 16'(4 * w), random.next());
+      rule_spacing();
+      apb_write(REG_RULE_CMD, rule_cmd(address, target, 1'b0, 0, 0));
+      last_rule_cmd_ns = $realtime;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int w = 0; w < words; w++) begin
+          rule_spacing();
+          apb_write(REG_RULE_CMD, rule_cmd(address, target, 1'b1, w, lane));
+          last_rule_cmd_ns = $realtime;
+          wait_rule_done("scan: rule read");
+          apb_read(REG_RULE_RDATA, data);
+          seen[lane][w] = data;
+        end
+      for (int lane = 1; lane < LANES; lane++)
+        for (int w = 0; w < words; w++)
+          if (seen[lane][w] != seen[0][w])
+            fail($sformatf("scan: target %0d word %0d reads %08h in lane %0d and %08h in lane 0", target, w,
+                           seen[lane][w], lane, seen[0][w]));
+    end
+
+    // back to functional mode; the entries written above are not reached
+    @(posedge clk);
+    scan_mode <= 1'b0;
+    pclk_follows_clk = 1'b0;
+    @(posedge clk);
+    scan_resets();
+    wait_core_ready();
+    for (int w = 0; w < 4; w++) staging[w] = '0;
+    enable(1'b1);
+    random_traffic(100, 24, 30, 1'b1);
+    quiesce("scan: traffic after");
+  endtask
