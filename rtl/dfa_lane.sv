@@ -94,6 +94,8 @@ module dfa_lane #(
   logic [7:0]   tok_addr_q;
   logic [1:0]   tok_word_q;
   logic         tok_mine_q;
+  logic [10:0]  read_select;
+  logic [10:0]  read_select_d;
   logic [127:0] tok_wdata_q;
 
   clock_gate u_token_gate (
@@ -110,12 +112,32 @@ module dfa_lane #(
       tok_addr_q   <= 8'd0;
       tok_word_q   <= 2'd0;
       tok_mine_q   <= 1'b0;
+      read_select  <= '0;
     end else begin
       tok_read_q   <= tok_read;
       tok_target_q <= tok_target;
       tok_addr_q   <= tok_addr;
       tok_word_q   <= tok_word;
       tok_mine_q   <= (tok_lane == 3'(LANE_INDEX));
+      read_select  <= read_select_d;
+    end
+  end
+
+  // READ SELECT
+  // The word that a read returns is decoded when the token arrives, a one-hot
+  // bit for each 32-bit word of the class, node and leaf data, because the
+  // decode and the word mux after a macro read did not fit one cycle.
+  // Bit 0 class, bits 2:1 node words, bits 6:3 leaf low, bits 10:7 leaf high.
+  always_comb begin
+    read_select_d = '0;
+    if (tok_read && (tok_lane == 3'(LANE_INDEX))) begin
+      case (tok_target)
+        TARGET_CLASS:     read_select_d[0] = 1'b1;
+        TARGET_NODE:      read_select_d[1 + 32'(tok_word[0])] = 1'b1;
+        TARGET_LEAF_LOW:  read_select_d[3 + 32'(tok_word)] = 1'b1;
+        TARGET_LEAF_HIGH: read_select_d[7 + 32'(tok_word)] = 1'b1;
+        default:          read_select_d = '0;
+      endcase
     end
   end
 
@@ -584,17 +606,10 @@ module dfa_lane #(
     .leaf_addr  (tree_leaf_addr)
   );
 
-  assign node_read = node_token & tok_read_q & tok_mine_q & ((tok_target_q == TARGET_CLASS) | (tok_target_q == TARGET_NODE));
-
-  always_comb begin
-    if (tok_target_q == TARGET_CLASS) begin
-      node_read_word = class_rdata;
-    end else if (tok_word_q[0]) begin
-      node_read_word = node_rdata[63:32];
-    end else begin
-      node_read_word = node_rdata[31:0];
-    end
-  end
+  assign node_read      = node_token & (|read_select[2:0]);
+  assign node_read_word = ({32{read_select[0]}} & class_rdata) |
+                          ({32{read_select[1]}} & node_rdata[31:0]) |
+                          ({32{read_select[2]}} & node_rdata[63:32]);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -679,12 +694,17 @@ module dfa_lane #(
 
   // LEAF
   logic         leaf_read;
-  logic [127:0] leaf_read_line;
   logic [31:0]  leaf_read_word;
 
-  assign leaf_read      = leaf_token & tok_read_q & tok_mine_q & ((tok_target_q == TARGET_LEAF_LOW) | (tok_target_q == TARGET_LEAF_HIGH));
-  assign leaf_read_line = (tok_target_q == TARGET_LEAF_HIGH) ? leaf_high_rdata : leaf_low_rdata;
-  assign leaf_read_word = leaf_read_line[32*tok_word_q +: 32];
+  assign leaf_read = leaf_token & (|read_select[10:3]);
+
+  always_comb begin
+    leaf_read_word = 32'd0;
+    for (int w = 0; w < 4; w++) begin
+      leaf_read_word = leaf_read_word | ({32{read_select[3 + w]}} & leaf_low_rdata[32*w +: 32]);
+      leaf_read_word = leaf_read_word | ({32{read_select[7 + w]}} & leaf_high_rdata[32*w +: 32]);
+    end
+  end
 
   lane_match u_match (
     .clk        (clk),

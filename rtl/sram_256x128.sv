@@ -80,12 +80,14 @@ module sram_256x128 (
 
   clock_gate u_bypass_gate (
     .clk         (clk),
-    .enable      (scan_mode),
+    .enable      (scan_mode | core_reset),
     .test_enable (scan_en),
     .gated_clk   (bypass_clk)
   );
 
-  // No reset, because the register is read only in scan_mode.
+  // No reset, because the register is read only in scan_mode. The gate also
+  // opens in reset, so the register keeps a clock in every sign-off mode and
+  // no timing check is left without one.
   always_ff @(posedge bypass_clk) begin
     bypass_q <= bypass_d;
   end
