@@ -21,4 +21,5 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 foreach kind {Signal Clock} {
   lappend options -display_option [list "Nets/$kind" $::env(PICTURE_NETS)]
 }
-save_image -width 1800 {*}$options $::env(PICTURE_FILE)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1800}]
+save_image -width $width {*}$options $::env(PICTURE_FILE)
