@@ -21,3 +21,17 @@ SIMULATE = $(SIM_EXE) sim
 EQUIV_EXE ?= eqcheck
 # PROVE JOB
 PROVE = $(EQUIV_EXE) --config
+# EQUIV_CHECK WORK_DIR NETLIST STAGES_DIR RTL_FILES..: the netlist against a
+# reference of the RTL, by the job in equiv.yaml, with LANES from the caller
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET_S ?= 1200
+EQUIV_CHECK = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) EQUIV_THREADS=$(EQUIV_THREADS) \
+  EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv.sh
+
+# TOOL CHECK
+# The project's tools and the open tools it calls must be on PATH.
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE) signoff openroad verilator; do \
+	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; done
+	@echo "tools-check: all tools found"

@@ -1,0 +1,80 @@
+#!/bin/bash
+set -euo pipefail
+
+work=$1
+netlist=$2
+stages=$3
+shift 3
+lanes=${LANES:?LANES is not set}
+threads=${EQUIV_THREADS:-4}
+budget=${EQUIV_BUDGET_S:-1200}
+synth_exe=${SYNTH_EXE:-gatesyn}
+equiv_exe=${EQUIV_EXE:-eqcheck}
+template=$(dirname "$0")/equiv.yaml
+start=$SECONDS
+
+for file in "$netlist" "$stages/ladder.txt" "$template" "$@"; do
+  [ -f "$file" ] || { echo "equiv: missing input $file"; exit 1; }
+done
+
+# WORKING FOLDER
+# The checker refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the resolved folder with its inputs one folder below.
+mkdir -p "$work"
+work=$(realpath "$work")
+inputs=$work/inputs
+rm -rf "$inputs" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log" "$work/equiv.log"
+mkdir -p "$inputs"
+cp "$netlist" "$inputs/netlist.v"
+cp -r "$stages" "$inputs/stages"
+
+# SLOW CORNER LIBRARIES, as in synthesis
+platform=$FLOW_HOME/platforms/asap7/lib/NLDM
+libraries=()
+for vt in R L SL; do
+  for group in AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz OA_${vt}VT_SS_nldm_211120.lib.gz \
+               SEQ_${vt}VT_SS_nldm_220123.lib SIMPLE_${vt}VT_SS_nldm_211120.lib.gz; do
+    libraries+=("$platform/asap7sc7p5t_$group")
+  done
+done
+for macro in fakeram7_256x32 fakeram_256x64 fakeram_256x128; do
+  libraries+=("$platform/$macro.lib")
+done
+for library in "${libraries[@]}"; do
+  [ -f "$library" ] || { echo "equiv: missing library $library"; exit 1; }
+done
+
+# REFERENCE
+# The scan outputs come off, as in the netlist's copy. The SRAM macros have
+# only a Liberty view, so they stay boxes compared at their pins.
+"$synth_exe" ref --top lorca_dfa -G "LANES=$lanes" $(printf -- '--lib %s ' "${libraries[@]}") \
+  --remove-port scan_out --findings "$inputs/ref.findings" --threads "$threads" -o "$inputs/ref.v" "$@" \
+  > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; echo "equiv: FAIL, no reference"; exit 1; }
+[ -f "$inputs/ref.v.boxes" ] || { echo "equiv: FAIL, no box list beside the reference"; exit 1; }
+
+# An x of the reference may take any value only where the findings show one.
+open_values=$(grep -cE '^(x|undriven|full_case|parallel_case) ' "$inputs/ref.findings" || true)
+golden_x=free
+if [ "$open_values" -gt 0 ]; then
+  golden_x=dont_care
+  echo "equiv: $open_values findings of open values in the reference, so golden_x is dont_care"
+  grep -E '^warning .*(can pass the end|undriven)' "$inputs/ref.findings" || true
+fi
+
+# JOB
+liberty=$(printf "'%s', " "${libraries[@]}")
+sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@THREADS@|$threads|" \
+  -e "s|@BUDGET@|$budget|" "$template" > "$work/job.yaml"
+
+# PROOF
+# Only exit 0 is a pass. Exit 2 is no answer, which can hide a real fault.
+status=0
+(cd "$work" && "$equiv_exe" --config job.yaml) > "$work/equiv.log" 2>&1 || status=$?
+verdict=$(grep -o 'Verdict: .*' "$work/equiv.log" | tail -n 1 || true)
+echo "equiv: ${verdict:-no verdict in $work/equiv.log}"
+if [ "$status" -ne 0 ] || [[ "$verdict" != "Verdict: EQUIVALENT (exit 0)"* ]]; then
+  grep -E 'diagnosis|Found difference' "$work/equiv.log" | cut -c1-400 | head -n 20 || true
+  echo "equiv: FAIL (exit $status) after $((SECONDS - start)) s, report in $work/report.json"
+  exit $((status == 0 ? 1 : status))
+fi
+echo "equiv: PASS after $((SECONDS - start)) s"
