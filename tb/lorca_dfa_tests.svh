@@ -252,8 +252,12 @@
           fail($sformatf("streams: the stream meant for lane %0d is not at its head", lane));
         // the holders may go, the next beat can bind anywhere
         for (int h = 0; h < lane; h++) result_ready_pct[h] = 100;
+        // Release the link on the falling edge. Verilator runs a nonblocking
+        // write made in a task as a blocking one, so at the rising edge it
+        // would race the design's registers.
         @(posedge clk);
-        m_result_ready[lane] <= 1'b1;
+        @(negedge clk);
+        m_result_ready[lane] = 1'b1;
         // the eighth result leaves at the eighth edge from here
         repeat (8 + offset - 1) @(posedge clk);
         send_stream_beat(tag, state, 1'b0, 1'b1, 8'hFF, 10);
