@@ -29,12 +29,17 @@ PLACE_INPUTS = $(BUILD)/floorplan/lorca_dfa.def flow/config.mk flow/scan_stitch.
 MODE_SDC = constraints/flow.sdc constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
 CTS_INPUTS = $(BUILD)/place/lorca_dfa.def flow/config.mk flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/rc.tcl \
   flow/views.tcl flow/report_timing.tcl flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl
-ROUTE_INPUTS = $(BUILD)/cts/lorca_dfa.def flow/config.mk flow/route.mk flow/rc.tcl flow/views.tcl flow/report_timing.tcl \
+ROUTE_INPUTS = $(BUILD)/cts/lorca_dfa.def flow/config.mk flow/route.mk flow/pre_global_route.tcl flow/rc.tcl flow/views.tcl \
+  flow/report_timing.tcl \
   flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl
-FINAL_INPUTS = $(BUILD)/route/lorca_dfa.def flow/config.mk flow/route.mk flow/rc.tcl flow/write_def.tcl \
-  scripts/check_floorplan.tcl scripts/cell_mix.tcl
+ECO_INPUTS = $(BUILD)/route/lorca_dfa.def flow/config.mk flow/cts.mk flow/route.mk flow/eco.tcl flow/rc.tcl flow/views.tcl \
+  flow/report_timing.tcl flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl
+FINAL_INPUTS = $(BUILD)/eco/lorca_dfa.def flow/config.mk flow/route.mk flow/rc.tcl flow/write_def.tcl \
+  scripts/check_floorplan.tcl scripts/cell_mix.tcl scripts/supply_bumps.py
+# A setting of the stock flow, as it resolves with the project's
+FLOW_SETTING = $(shell $(FLOW_MAKE) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: synth floorplan place cts route final do-synth do-floorplan do-place do-cts do-route do-final check-floorplan \
+.PHONY: synth floorplan place equiv cts route final do-synth do-floorplan do-place do-cts do-route do-final check-floorplan \
   stage-timing stage-clocks
 
 # SYNTHESIS
@@ -58,7 +63,7 @@ floorplan: synth
 	  $(MAKE) --no-print-directory do-floorplan
 
 do-floorplan:
-	rm -rf $(FLOW_WORK) $(BUILD)/floorplan $(STAMPS)/place $(STAMPS)/cts $(STAMPS)/route $(STAMPS)/final
+	rm -rf $(FLOW_WORK) $(BUILD)/floorplan $(STAMPS)/place $(STAMPS)/cts $(STAMPS)/route $(STAMPS)/eco $(STAMPS)/final
 	$(FLOW_MAKE) do-yosys do-1_synth do-floorplan
 	mkdir -p $(BUILD)/floorplan
 	cp $(FLOW_RESULTS)/2_floorplan.odb $(BUILD)/floorplan/lorca_dfa.odb
@@ -74,7 +79,7 @@ place: floorplan
 	  $(MAKE) --no-print-directory do-place
 
 do-place:
-	rm -rf $(BUILD)/place $(STAMPS)/cts $(STAMPS)/route $(STAMPS)/final
+	rm -rf $(BUILD)/place $(STAMPS)/cts $(STAMPS)/route $(STAMPS)/eco $(STAMPS)/final
 	rm -f $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	mkdir -p $(BUILD)/place
@@ -103,13 +108,25 @@ do-place:
 	@grep -q "^CELL MIX PASS" $(BUILD)/place/cell_mix.txt
 	flow/stamp.sh -w $(STAMPS)/place $(PLACE_INPUTS)
 
+# EQUIVALENCE of the placed netlist, chains stitched, with the RTL
+EQUIV_DIR := $(BUILD)/equiv
+
+equiv: place
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)
+	ODB_FILE=$(BUILD)/place/lorca_dfa.odb NETLIST_FILE=$(EQUIV_DIR)/lorca_dfa.v \
+	  FUNCTION_NETLIST_FILE=$(EQUIV_DIR)/lorca_dfa_function.v $(LAYOUT_TCL) flow/write_netlist.tcl \
+	  > $(EQUIV_DIR)/write_netlist.log 2>&1 || { tail $(EQUIV_DIR)/write_netlist.log; exit 1; }
+	@grep "^NETLIST" $(EQUIV_DIR)/write_netlist.log
+	LANES=$(LANES) $(EQUIV_CHECK) $(EQUIV_DIR) $(EQUIV_DIR)/lorca_dfa_function.v $(BUILD)/synth/stages $(RTL_FILES)
+
 # CLOCK TREE: detailed placement, the tree, and setup and hold repair at both corners
 cts: place
 	@flow/stamp.sh $(STAMPS)/cts $(CTS_INPUTS) && echo "cts: inputs unchanged" || \
 	  $(MAKE) --no-print-directory do-cts
 
 do-cts:
-	rm -rf $(BUILD)/cts $(STAMPS)/route $(STAMPS)/final
+	rm -rf $(BUILD)/cts $(STAMPS)/route $(STAMPS)/eco $(STAMPS)/final
 	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/4_* \
 	  $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	cp $(BUILD)/place/lorca_dfa.odb $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -136,13 +153,16 @@ route: cts
 	  $(MAKE) --no-print-directory do-route
 
 do-route:
-	rm -rf $(BUILD)/route $(STAMPS)/final
+	rm -rf $(BUILD)/route $(STAMPS)/eco $(STAMPS)/final
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	cp $(BUILD)/cts/lorca_dfa.odb $(FLOW_RESULTS)/4_cts.odb
 	cp $(BUILD)/cts/lorca_dfa.sdc $(FLOW_RESULTS)/4_cts.sdc
 	$(FLOW_MAKE) do-5_1_grt
 	mkdir -p $(BUILD)/route/global
-	grep -A12 "Final congestion report" $(FLOW_WORK)/logs/asap7/lorca_dfa/base/5_1_grt.log | tail -n 12
+	@# The router goes on past an overflow against its reserve; the last report of the step must show none.
+	@grep "GRT-9010\|GRT-0752\|GRT-0096" $(FLOW_WORK)/logs/asap7/lorca_dfa/base/5_1_grt.log || true
+	@awk '/^global_route / { over = 0 } /GRT-9010/ { over = 1 } END { exit over }' \
+	  $(FLOW_WORK)/logs/asap7/lorca_dfa/base/5_1_grt.log || { echo "route: global route overflows"; exit 1; }
 	$(MAKE) --no-print-directory stage-timing STAGE=route/global ODB=$(FLOW_RESULTS)/5_1_grt.odb PARASITICS=global_routing \
 	  TIMING_MODES=flow
 	@awk -v setup=$(ROUTE_SETUP_FLOOR) -v hold=$(ROUTE_HOLD_FLOOR) \
@@ -152,22 +172,44 @@ do-route:
 	cp $(FLOW_RESULTS)/5_route.odb $(BUILD)/route/lorca_dfa.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(BUILD)/route/lorca_dfa.sdc
 	ODB_FILE=$(FLOW_RESULTS)/5_route.odb DEF_FILE=$(BUILD)/route/lorca_dfa.def $(LAYOUT_TCL) flow/write_def.tcl
-	@echo "route: $$(grep -c 'violation type' $(FLOW_WORK)/reports/asap7/lorca_dfa/base/5_route_drc.rpt 2>/dev/null || echo 0) router violations"
+	@echo "route: $$(cat $(FLOW_WORK)/reports/asap7/lorca_dfa/base/5_route_drc.rpt 2>/dev/null | grep -c "violation type") router violations"
 	$(MAKE) --no-print-directory stage-timing STAGE=route ODB=$(FLOW_RESULTS)/5_route.odb PARASITICS=extract
 	$(MAKE) --no-print-directory stage-clocks STAGE=route PARASITICS=extract
 	$(MAKE) --no-print-directory check-floorplan STAGE=route
 	flow/stamp.sh -w $(STAMPS)/route $(ROUTE_INPUTS)
 
+# ECO: setup and hold repaired again on extracted wires, the touched nets
+# routed again, and the rows filled
+eco: route
+	@flow/stamp.sh $(STAMPS)/eco $(ECO_INPUTS) && echo "eco: inputs unchanged" || \
+	  $(MAKE) --no-print-directory do-eco
+
+do-eco:
+	rm -rf $(BUILD)/eco $(STAMPS)/final
+	mkdir -p $(BUILD)/eco
+	ECO_INPUT=$(BUILD)/route/lorca_dfa.odb ECO_OUTPUT=$(BUILD)/eco/lorca_dfa.odb ECO_DIR=$(BUILD)/eco \
+	  ECO_DONT_USE="$(call FLOW_SETTING,DONT_USE_CELLS)" ECO_FILL_CELLS="$(call FLOW_SETTING,FILL_CELLS)" \
+	  ECO_HOLD_MARGIN=$(call FLOW_SETTING,HOLD_SLACK_MARGIN) $(OWN_SESSION) $(LAYOUT_TCL) flow/eco.tcl \
+	  > $(BUILD)/eco/eco.log 2>&1 || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+	grep "^ECO:" $(BUILD)/eco/eco.log
+	cp $(BUILD)/route/lorca_dfa.sdc $(BUILD)/eco/lorca_dfa.sdc
+	ODB_FILE=$(BUILD)/eco/lorca_dfa.odb DEF_FILE=$(BUILD)/eco/lorca_dfa.def $(LAYOUT_TCL) flow/write_def.tcl
+	@echo "eco: $$(cat $(BUILD)/eco/eco_drc.rpt 2>/dev/null | grep -c 'violation type') router violations"
+	$(MAKE) --no-print-directory stage-timing STAGE=eco ODB=$(BUILD)/eco/lorca_dfa.odb PARASITICS=extract
+	$(MAKE) --no-print-directory stage-clocks STAGE=eco PARASITICS=extract
+	$(MAKE) --no-print-directory check-floorplan STAGE=eco
+	flow/stamp.sh -w $(STAMPS)/eco $(ECO_INPUTS)
+
 # FINISH: the final database, DEF and GDS merged with the kit's cells
-final: route
+final: eco
 	@flow/stamp.sh $(STAMPS)/final $(FINAL_INPUTS) && echo "final: inputs unchanged" || \
 	  $(MAKE) --no-print-directory do-final
 
 do-final:
 	rm -rf $(BUILD)/final
 	rm -f $(FLOW_RESULTS)/6_*
-	cp $(BUILD)/route/lorca_dfa.odb $(FLOW_RESULTS)/5_route.odb
-	cp $(BUILD)/route/lorca_dfa.sdc $(FLOW_RESULTS)/5_route.sdc
+	cp $(BUILD)/eco/lorca_dfa.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(BUILD)/eco/lorca_dfa.sdc $(FLOW_RESULTS)/5_route.sdc
 	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(BUILD)/final
 	for kind in odb def gds v sdc; do cp $(FLOW_RESULTS)/6_final.$$kind $(BUILD)/final/lorca_dfa.$$kind; done
@@ -176,6 +218,9 @@ do-final:
 	MIX_DEF=$(BUILD)/final/lorca_dfa.def openroad -exit -no_splash -no_init scripts/cell_mix.tcl \
 	  > $(BUILD)/final/cell_mix.txt 2>&1 || true
 	@grep "^CELL\|^FIGURE" $(BUILD)/final/cell_mix.txt
+	@# The sign-off's supply feed points stand in its configuration and follow the outline.
+	python3 scripts/supply_bumps.py $(BUILD)/final/lorca_dfa.def $(SIGNOFF_CONFIG) || \
+	  { echo "final: run scripts/supply_bumps.py $(BUILD)/final/lorca_dfa.def and update [power] in $(SIGNOFF_CONFIG)"; exit 1; }
 	flow/stamp.sh -w $(STAMPS)/final $(FINAL_INPUTS)
 
 # STAGE REPORTS: setup and hold of each mode at both corners, and the clock
@@ -207,6 +252,20 @@ check-floorplan:
 	@grep -v "^\[INFO\|^read\|^OpenROAD\|^Features\|^This program\|^Components" $(BUILD)/$(STAGE)/check_floorplan.txt
 	@grep -q "^FLOORPLAN CHECK PASS" $(BUILD)/$(STAGE)/check_floorplan.txt
 
+# The same check on a copy of the placed DEF with every leaf-high macro
+# mirrored, which must fail, so the check is seen to catch a flipped macro.
+check-floorplan-fault: place
+	mkdir -p $(BUILD)/fault
+	sed 's/\(u_lane\.u_leaf_hi\.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) N ;/\1 FN ;/' \
+	  $(BUILD)/place/lorca_dfa.def > $(BUILD)/fault/lorca_dfa.def
+	@! cmp -s $(BUILD)/place/lorca_dfa.def $(BUILD)/fault/lorca_dfa.def || { echo "check-floorplan-fault: no macro flipped"; exit 1; }
+	CHECK_DEF=$(BUILD)/fault/lorca_dfa.def CHECK_CONFIG=flow/config.mk CHECK_STAGE=place CHECK_CHAINS=1 \
+	  openroad -exit -no_splash -no_init -threads 8 scripts/check_floorplan.tcl > $(BUILD)/fault/check_floorplan.txt 2>&1 || true
+	@grep "FAIL" $(BUILD)/fault/check_floorplan.txt
+	@grep -q "^  FAIL  .*u_leaf_hi.u_macro is MY" $(BUILD)/fault/check_floorplan.txt
+	@grep -q "^FLOORPLAN CHECK FAIL" $(BUILD)/fault/check_floorplan.txt
+	@echo "check-floorplan-fault: the flipped macro fails the check, as it must"
+
 # SIGN-OFF
 # The sign-off command judges what the targets above build. Each partial run
 # gets its own output folder, since a run empties its folder first.
@@ -233,7 +292,7 @@ signoff-timing:
 # The whole sign-off on a layout built afresh, then the project's own checks
 # of the final layout. It needs about 30 GB, so nothing heavy runs beside it.
 signoff:
-	rm -rf $(STAMPS) $(FLOW_WORK) $(addprefix $(BUILD)/,synth floorplan place cts route final)
+	rm -rf $(STAMPS) $(FLOW_WORK) $(addprefix $(BUILD)/,synth floorplan place cts route eco final)
 	$(MAKE) --no-print-directory final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.rc
 	$(MAKE) --no-print-directory own-checks
@@ -243,6 +302,7 @@ signoff:
 own-checks:
 	$(MAKE) --no-print-directory stage-clocks STAGE=final PARASITICS=extract
 	$(MAKE) --no-print-directory check-floorplan STAGE=final
+	python3 scripts/supply_bumps.py $(BUILD)/final/lorca_dfa.def $(SIGNOFF_CONFIG)
 
 # CI: the RTL checks run beside the flow through global placement, then the
 # equivalence proof and the early constraint check on the placed design.
@@ -254,6 +314,7 @@ ci:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan-fault
 	@while [ ! -f $(SIGNOFF_OUT)/function.rc ]; do sleep 10; done
 	@tail -n 20 $(SIGNOFF_OUT)/function.log
 	@test "$$(cat $(SIGNOFF_OUT)/function.rc)" = 0

@@ -84,6 +84,12 @@ set_output_delay {*}$pclk_outside -max 4000 $apb_out
 set_output_delay {*}$pclk_outside -min 0 $apb_out
 set_input_delay {*}$pclk_outside -max 5000 [get_ports presetn]
 set_input_delay {*}$pclk_outside -min 0 [get_ports presetn]
+if {$tree_built} {
+  # In scan mode these ports count from the mean arrival of clk, which reaches
+  # the APB registers later, through the mux. A hold budget on clk gives
+  # repair their shift-mode hold paths; setup stays on pclk alone.
+  set_input_delay {*}$clk_outside -min 0 -add_delay [concat $apb_in [get_ports presetn]]
+}
 
 # BIST, scan mode and scan data, north edge, at half the period
 set test_in [get_ports {bist_start scan_mode scan_in*}]

@@ -37,6 +37,11 @@ export LANE_CHANNEL_WIDTH = 13.0
 export NORTH_STRIP_HEIGHT = 6.48
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
+# The hook places the macros, and the macro placer then only puts soft
+# blockages of its halo around them. At the platform's 10 um these left
+# global placement about 4 um of each 13 um channel and packed the cells to
+# 89%, so the halo is that of the rows.
+export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
@@ -58,10 +63,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAIN_COUNT = 12
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
-# CLOCK TREE
-# The port budgets follow the tree, so the constraints are read again behind it.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export CONSTRAINTS_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# LATER STAGES
+# Their settings stand apart, so that a change there leaves the floorplan
+# and placement as they are.
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

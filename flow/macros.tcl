@@ -36,9 +36,10 @@ foreach inst [$block getInsts] {
     }
   } elseif {[regexp {^u_match_engine\.u_list_(lo|hi)\.u_macro$} $name -> half]} {
     # The match-list column stands back to back with the last lane, at the
-    # north end of the east strip, with its pins facing the strip.
+    # north end of the east strip, with its pins facing the strip and the
+    # same gap between its two macros as between the rows of a lane.
     set list_x [expr {$core_llx + $west_width + $lanes * $lane_width}]
-    set list_y [expr {$half eq "lo" ? $north_y : $north_y - $north_row_height}]
+    set list_y [expr {$half eq "lo" ? $north_y : $north_y - $north_row_height - $macro_gap}]
     set location [list $list_x $list_y]
     set orientation MY
   } else {

@@ -138,7 +138,12 @@ set core_area [expr {$macro_area + $cell_area / $utilization}]
 set grow [expr {2 * $margin * ($aspect - 1)}]
 set core_height [expr {(-$grow + sqrt($grow * $grow + 4 * $aspect * $core_area)) / (2 * $aspect)}]
 
-set stack_height [expr {$leaf_height + $north_row_height}]
+# The north row stands a little above the leaves. Each macro has M4 pins
+# within 0.06 um of its bottom edge, and a wire to one of them breaks the M4
+# spacing to the obstruction of a macro abutted below. The gap is six M4
+# tracks, so the pins stay on tracks.
+set macro_gap 0.288
+set stack_height [expr {$leaf_height + $macro_gap + $north_row_height}]
 set least_height [expr {$stack_height + $north_strip}]
 if {$core_height < $least_height} {
   puts "OUTLINE: the macro stack sets the height; width over height falls below $aspect"
@@ -181,7 +186,7 @@ if {$south_strip < 2.0} {
   set south_strip 0.0
 }
 set leaf_y [expr {floor(($core_lly + $south_strip) / $macro_step + 1e-6) * $macro_step}]
-set north_y [expr {$leaf_y + $leaf_height}]
+set north_y [expr {$leaf_y + $leaf_height + $macro_gap}]
 set stack_top [expr {$north_y + $north_row_height}]
 
 set die_width [expr {$core_width + 2 * $margin}]
@@ -193,7 +198,7 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_llx $core_lly $core_urx
 # Later steps run in other sessions and read the same numbers. The flow
 # sources its hooks inside a procedure, so the record declares them global.
 set record [open $::env(OBJECTS_DIR)/floorplan_geometry.tcl w]
-foreach name {lanes lane_width channel leaf_width class_width leaf_height north_row_height core_llx core_lly core_urx
+foreach name {lanes lane_width channel leaf_width class_width leaf_height north_row_height macro_gap core_llx core_lly core_urx
               core_ury west_width east_width leaf_y north_y stack_top south_strip die_width die_height} {
   puts $record "global $name"
   puts $record [format "set %s %s" $name [set $name]]

@@ -47,7 +47,7 @@ spread $ingress west [expr {$core_lly + 0.1 * $span}] [expr {$core_ury - 0.1 * $
 # EAST EDGE: EGRESS
 # Match reports leave beside the match-list column in the north of the east
 # strip, and the result links below it, where the result FIFOs sit.
-set list_bottom [expr {$north_y - $north_row_height}]
+set list_bottom [expr {$north_y - $north_row_height - $macro_gap}]
 set match [ports m_match_valid m_match_ready m_match_data*]
 spread $match east [expr {$list_bottom + 1.0}] [expr {$stack_top - 1.0}]
 set results {}

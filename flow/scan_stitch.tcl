@@ -81,14 +81,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set east [expr {!$east}]
     }
   }
+  # The flop nearest the end that is no first stage moves to the end. The
+  # north rows hold runs of synchronizers, so swapping neighbours is not enough.
   set last [expr {[llength $chain_order] - 1}]
-  set moved 0
-  while {[first_stage [lindex $chain_order $last]]} {
-    set chain_order [lreplace $chain_order $last-1 $last [lindex $chain_order $last] [lindex $chain_order $last-1]]
-    if {[incr moved] > 8} {
+  set index $last
+  while {[first_stage [lindex $chain_order $index]]} {
+    if {[incr index -1] < $last - 32} {
       error "chain $chain ends on synchronizer stages only"
     }
   }
+  set flop [lindex $chain_order $index]
+  set chain_order [linsert [lreplace $chain_order $index $index] end $flop]
   lappend order $chain_order
 }
 

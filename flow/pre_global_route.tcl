@@ -1,0 +1,11 @@
+# LAYER CAPACITY
+# The platform keeps a quarter of every layer back. Over the macros, whose
+# obstructions take M1 to M4, M6 is the only horizontal layer, and the grid's
+# via stacks down to the macro straps take some of its tracks there. What
+# overflowed at that reserve lay on M6 over the leaf macros, on edges that
+# still had free tracks, so M6 keeps none back and M5 and M7, which have room
+# to spare over the whole die, keep less. Detailed routing judges the result.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.15
