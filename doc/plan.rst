@@ -650,9 +650,9 @@ Three lanes come nearest, by 2,386 cells in the first row and by 432 in the
 second, so ``LANES`` = 3. About a quarter of the cells are inverters behind the
 kit's flops, which have only an inverted output, because synthesis keeps every
 register's polarity for the equivalence proof. With three lanes the macro
-stack (leaf 84 um under node 42 um) still sets a core about 134 um tall, so
-the outline at 54% comes out near 1.5:1 rather than 1.6:1, with the strips as
-narrow as routing allows (see the floorplan record under ``runs/``).
+stack (leaf 84 um under node 42 um) still sets a core 132.8 um tall, so
+the outline at 54% comes out at 1.521:1 rather than 1.6:1 (see the placement
+record under ``runs/``).
 
 Power
 -----

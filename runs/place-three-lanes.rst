@@ -52,5 +52,32 @@ buffers), SLVT 4.6% of cells, utilization after placement within its band,
 global placement overflow 0.099. The 12 chains run from ``scan_in`` to
 ``scan_out``, each within 5% of the longest.
 
+Third run, CI on a clean clone (commit ``aad0ca7``)
+---------------------------------------------------
+
+This run adds the row gap of 0.288 um between the leaf and north macro rows
+(a wire to a macro's bottom-edge M4 pin broke spacing to the abutted macro
+below) and a macro halo equal to the rows' halo, since the platform's 10 um
+halo had left global placement about 4 um of each 13 um channel. It also
+carries the shared SRAM access module. Outline 208.6 x 137.2 um (1.521), core
+204.3 x 132.8 um, utilization 54.0% at the floorplan.
+
+======  =========  =========  ==========  ==========
+Mode    Setup WNS  Setup TNS  Hold WNS    Hold WNS
+        SS (ps)    SS (ps)    SS (ps)     FF (ps)
+======  =========  =========  ==========  ==========
+func    +14.4      0          +19.5       -1.3
+bist    +14.4      0          +19.5       -1.2
+shift   +1591.4    0          +19.5       -1.3
+flow    +14.4      0          +19.5       -1.3
+======  =========  =========  ==========  ==========
+
+The worst setup path ends at ``u_dispatcher.dlv_state[8]``. Hold at FF is
+read before any hold repair, with ideal clocks. Cells: 48,829 standard
+cells and 14 macros, SLVT 5.2% of cells, global placement overflow 0.099.
+Chain lengths 1,057 and 1,058 flops, all 12,688 flops in a chain. The placed
+netlist was proved equal to the RTL in 15 s, and the early constraint check
+passed (sdc 30 of 30, constrained 26 of 26, exceptions 3 of 3).
+
 Not judged at this stage: the clock tree, routing, parasitics from
 extraction, IR drop and DRC.

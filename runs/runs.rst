@@ -74,3 +74,14 @@ the core in um2. A record of each run stands beside this table.
      - not run
      - 7,621
      - ``place-three-lanes.rst``
+   * - CI, clean clone
+     - ``aad0ca7``
+     - 3
+     - global placement, equivalence, early check
+     - +14.4
+     - 0
+     - -1.3
+     - 0.099
+     - not run
+     - 7,637
+     - ``place-three-lanes.rst``
