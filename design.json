@@ -16,7 +16,6 @@
     "rtl/mbist_ctrl.sv",
     "rtl/reset_sync.sv",
     "rtl/result_egress.sv",
-    "rtl/sram_access.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_256x64.sv",
