@@ -16,6 +16,10 @@ FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE)
 SIM_EXE ?= poppy
 # SIMULATE FILES.f --top TOP
 SIMULATE = $(SIM_EXE) sim
+# GATE_SIMULATE FILES.f TOP LOG [PLUSARG..]: a netlist with zero-delay cell
+# models, in four states from X, on at most SIM_THREADS threads
+SIM_THREADS ?= 2
+GATE_SIMULATE = SIM_EXE=$(SIM_EXE) SIM_THREADS=$(SIM_THREADS) tools/gate_sim.sh
 
 # EQUIVALENCE
 EQUIV_EXE ?= eqcheck
