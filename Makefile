@@ -266,6 +266,67 @@ check-floorplan-fault: place
 	@grep -q "^FLOORPLAN CHECK FAIL" $(BUILD)/fault/check_floorplan.txt
 	@echo "check-floorplan-fault: the flipped macro fails the check, as it must"
 
+# GATE-LEVEL SIMULATION of the final netlist, from unknown registers: a shift
+# through every scan chain at the shift period, and the control outputs after
+# both resets. The fault targets plant one fault in a copy of the netlist, and
+# the check must fail on it.
+DFT_DIR := build/dft
+GATE_NETLIST ?= $(BUILD)/final/lorca_dfa.v
+GATE_RUN ?= $(DFT_DIR)/final
+SCAN_CHAINS := $(BUILD)/place/scan_chains.txt
+GATE_CELLS := $(DFT_DIR)/cells/cells.f
+SRAM_MODELS := tb/sram_fault_pkg.sv model/fakeram7_256x32.sv model/fakeram_256x64.sv model/fakeram_256x128.sv
+
+.PHONY: scan-sim xcheck scan-sim-fault xcheck-fault gate-inputs
+
+$(GATE_CELLS): scripts/gate_models.sh
+	scripts/gate_models.sh $(DFT_DIR)/cells
+
+gate-inputs: $(GATE_CELLS)
+	@for file in $(GATE_NETLIST) $(SCAN_CHAINS); do \
+	  test -f $$file || { echo "gate-inputs: $$file is missing, so the final layout must be built first"; exit 1; }; done
+
+# GATE_TEST RUN,TESTBENCH,TOP,PREFIX,PLUSARGS: one testbench on the netlist,
+# whose report lines begin with PREFIX, one of them with the pass
+define GATE_TEST
+	rm -rf $(GATE_RUN)/$(1)
+	mkdir -p $(GATE_RUN)/$(1)
+	cat $(GATE_CELLS) > $(GATE_RUN)/$(1)/files.f
+	printf '%s\n' $(SRAM_MODELS) $(GATE_NETLIST) $(2) >> $(GATE_RUN)/$(1)/files.f
+	@$(GATE_SIMULATE) $(GATE_RUN)/$(1)/files.f $(3) $(GATE_RUN)/$(1)/sim.log $(5); status=$$?; \
+	  grep "^$(4)\|^ERROR" $(GATE_RUN)/$(1)/sim.log; \
+	  test $$status = 0 && grep -q "^$(4).* PASS: " $(GATE_RUN)/$(1)/sim.log
+endef
+
+scan-sim: gate-inputs
+	$(call GATE_TEST,scan,tests/scan_shift_tb.sv,scan_shift_tb,SCAN,+chains=$(SCAN_CHAINS))
+
+xcheck: gate-inputs
+	$(call GATE_TEST,xcheck,tests/xcheck_tb.sv,xcheck_tb,XCHECK,)
+
+# Chain 5 with its flop 500 fed from the scan input of flop 499, which drops
+# out of the chain, so the chain delivers one edge early with the other parity.
+scan-sim-fault: gate-inputs
+	rm -rf $(DFT_DIR)/fault/scan
+	mkdir -p $(DFT_DIR)/fault
+	python3 scripts/netlist_fault.py skip-flop $(GATE_NETLIST) $(SCAN_CHAINS) 5 500 $(DFT_DIR)/fault/scan_skip.v
+	! $(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(DFT_DIR)/fault/scan_skip.v GATE_RUN=$(DFT_DIR)/fault
+	@grep -q "^SCAN chain 5: scan_out is . after [0-9]* edges, before the chain" $(DFT_DIR)/fault/scan/sim.log
+	@grep -q "SCAN SHIFT FAIL: 1 of 12 chains" $(DFT_DIR)/fault/scan/sim.log
+	@echo "scan-sim-fault: the chain that lost a flop fails the shift, as it must"
+
+# apb_pslverr's register with its D logic copied, the APB reset synchronizer
+# held released in the copy, so the register never sees the reset.
+xcheck-fault: gate-inputs
+	rm -rf $(DFT_DIR)/fault/xcheck
+	mkdir -p $(DFT_DIR)/fault
+	python3 scripts/netlist_fault.py drop-reset $(GATE_NETLIST) 'u_apb_slave.apb_pslverr$$_DFFE_PP_' \
+	  'u_apb_reset.stage2$$_DFF_P_=0' $(DFT_DIR)/fault/xcheck_no_reset.v
+	! $(MAKE) --no-print-directory xcheck GATE_NETLIST=$(DFT_DIR)/fault/xcheck_no_reset.v GATE_RUN=$(DFT_DIR)/fault
+	@grep -q "^XCHECK apb_pslverr: unknown at" $(DFT_DIR)/fault/xcheck/sim.log
+	@grep -q "XCHECK FAIL: 1 outputs unknown" $(DFT_DIR)/fault/xcheck/sim.log
+	@echo "xcheck-fault: the register without its reset fails the check, as it must"
+
 # SIGN-OFF
 # The sign-off command judges what the targets above build. Each partial run
 # gets its own output folder, since a run empties its folder first.
