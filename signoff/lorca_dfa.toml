@@ -42,6 +42,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave takes an access on PSEL alone: the setup phase always comes a cycle before the access phase, and the handshake adds at least three wait states, so PENABLE carries nothing that the slave needs"
+
+# CROSSINGS
+# The only crossings are the APB handshake between pclk and clk and the core
+# reset flag that the APB side reads.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.req", "u_apb_bridge.ack", "u_apb_bridge.core_reset_flag"]
+reason = "four-phase request and acknowledge, and the core reset flag, each into a two-flop synchronizer on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.req_addr", "u_apb_slave.req_wdata", "u_apb_slave.req_write"]
+to = ["u_apb_bridge.access_addr", "u_apb_bridge.access_wdata", "u_apb_bridge.access_write"]
+reason = "held from before the request rises until the acknowledge returns, and taken by the core only when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.ack_rdata", "u_apb_bridge.ack_error"]
+to = ["u_apb_slave.apb_prdata", "u_apb_slave.apb_pslverr"]
+reason = "held from before the acknowledge rises until the request falls, and taken by the APB side only when its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_slave.req_addr", "u_apb_slave.req_wdata"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "a chain that ends on an APB register drives scan_out, which is read only in scan shift, when the test clock mux clocks every chain from clk; in func and bist the port carries no data"
+
 # POWER
 
 [power]
