@@ -363,7 +363,8 @@ signoff:
 own-checks:
 	$(MAKE) --no-print-directory stage-clocks STAGE=final PARASITICS=extract
 	$(MAKE) --no-print-directory check-floorplan STAGE=final
-	python3 scripts/supply_bumps.py $(BUILD)/final/lorca_dfa.def $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory scan-sim
+	$(MAKE) --no-print-directory xcheck
 
 # CI: the RTL checks run beside the flow through global placement, then the
 # equivalence proof and the early constraint check on the placed design.

@@ -78,8 +78,8 @@ First review
        flops see no edge during reset and ``s_axis_tready`` is X after reset.
      - medium
      - Every clock gate's enable includes the synchronized reset.
-     - ``test=resets`` checks every control output after each reset; the
-       four-state reset simulation of the final netlist is not yet run
+     - ``make xcheck``, the four-state reset simulation of the final
+       netlist, and ``test=resets``
    * - R8
      - With ``scan_mode`` free in the flow SDC, the test clock mux gives the
        APB flops ``clk``, and the 4 ns APB budgets meet a 1 ns capture.

@@ -85,3 +85,25 @@ the core in um2. A record of each run stands beside this table.
      - not run
      - 7,637
      - ``place-three-lanes.rst``
+   * - whole sign-off, first
+     - ``ce3a48b``
+     - 3
+     - GDS, sign-off (fail: structure, crossings, record)
+     - +20.6
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 8,573
+     - ``signoff-first.rst``
+   * - whole sign-off, recorded
+     - ``0a0f7fd``
+     - 3
+     - GDS, SIGNOFF PASS
+     - +20.6
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 8,573
+     - ``signoff-first.rst``
