@@ -1,4 +1,4 @@
-// Testbench types, random source and helpers shared by the tests.
+// Testbench types, random source and functions shared by the tests.
 package lorca_tb_pkg;
 
   import dfa_model_pkg::*;
