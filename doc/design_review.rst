@@ -193,3 +193,11 @@ Changes after review
        of moving a stream between lanes only when it has nothing in flight.
      - The stream can then never be in two lanes, which gives the same order
        with one counter set a slot instead of per-tag tracking.
+   * - ``LANES`` set to 3 from trial synthesis: 14 macros, 3 bytes a cycle
+       with 18 streams.
+     - Three lanes came nearest 50,000 logic cells. Working the floorplan
+       through at three lanes shows the two-row macro stack setting the core
+       height, so 54% utilization gives 1.521:1 against 1.6:1; this stands
+       in the pending list (``floorplan-aspect``). Latency, loop and per-lane
+       rate do not depend on the lane count, and the testbench and the
+       floorplan scripts take it from the design.
