@@ -25,21 +25,21 @@ gives the structure that the RTL, the reference model and the floorplan follow.
 Parameters
 ----------
 
-=================  =======  =================================================
-Name               Value    Meaning
-=================  =======  =================================================
-``LANES``          3        walk lanes (3 to 5 accepted)
-``SLOTS``          6        stream contexts in a lane, equal to the loop length
-``TAGS``           64       stream tags (``s_axis_tid`` is 6 bits)
-``RW``             26       transition result width
-``MW``             143      match report width
-``BEAT_QUEUE``     2        beats queued in a slot
-``RESULT_DEPTH``   12       result FIFO entries at the east edge, one a lane
-``RESULT_CREDITS`` 12       result credits a lane holds
-``MATCH_DEPTH``    16       match queue entries, one queue a lane
-``MATCH_CREDITS``  15       match credits a lane holds (one entry kept for a marker)
-``PASS_LIMIT``     8        beats that may pass a waiting ingress beat
-=================  =======  =================================================
+====================  =======  ==================================================
+Name                  Value    Meaning
+====================  =======  ==================================================
+``LANES``             3        walk lanes (3 to 5 accepted)
+``SLOTS``             6        stream contexts in a lane, equal to the loop length
+``TAGS``              64       stream tags (``s_axis_tid`` is 6 bits)
+``RW``                26       transition result width
+``MW``                143      match report width
+``BEAT_QUEUE``        2        beats queued in a slot
+``RESULT_DEPTH``      12       result FIFO entries at the east edge, one a lane
+``RESULT_CREDITS``    12       result credits a lane holds
+``MATCH_DEPTH``       16       match queue entries, one queue a lane
+``MATCH_CREDITS``     15       match credits a lane holds (one entry kept for a marker)
+``PASS_LIMIT``        8        beats that may pass a waiting ingress beat
+====================  =======  ==================================================
 
 Clocks and resets
 -----------------
@@ -441,15 +441,15 @@ Signal              Width    Meaning
 
 Lane *i* to ``result_egress`` and back:
 
-==================  =====  ==================================================
-Signal              Width  Meaning
-==================  =====  ==================================================
-``res_valid``       1      a result from WRITE
-``res_slot``        3      its slot
-``res_data``        26     the result
-``res_credit``      1      back: one result of lane *i* left the port
-``res_credit_slot`` 3      its slot
-==================  =====  ==================================================
+=====================  =====  ==================================================
+Signal                 Width  Meaning
+=====================  =====  ==================================================
+``res_valid``          1      a result from WRITE
+``res_slot``           3      its slot
+``res_data``           26     the result
+``res_credit``         1      back: one result of lane *i* left the port
+``res_credit_slot``    3      its slot
+=====================  =====  ==================================================
 
 Lane *i* to ``match_engine`` and back:
 

@@ -22,14 +22,14 @@ Repair behind the tree, on the flow SDC read again with the tree built,
 took setup from -19.7 ps to +33.4 ps and hold from -38.1 ps (2,609
 endpoints, nearly all scan inputs) to +15.0 ps, with 2,929 hold buffers.
 
-=====  ======  =============  =============  ============  ============
-Mode   Corner  Setup WNS (ps) Setup TNS (ps) Hold WNS (ps) Hold TNS (ps)
-=====  ======  =============  =============  ============  ============
-func   SS      +10.9          0              +31.6         0
-func   FF      +222.8         0              +4.7          0
-shift  SS      +1533.3        0              +18.9         0
-shift  FF      +1968.0        0              +12.1         0
-=====  ======  =============  =============  ============  ============
+=====  ======  ==============  ==============  =============  =============
+Mode   Corner  Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Hold TNS (ps)
+=====  ======  ==============  ==============  =============  =============
+func   SS      +10.9           0               +31.6          0
+func   FF      +222.8          0               +4.7           0
+shift  SS      +1533.3         0               +18.9          0
+shift  FF      +1968.0         0               +12.1          0
+=====  ======  ==============  ==============  =============  =============
 
 The own clock report (placement parasitics, SS) first counted the APB
 registers among the clk sinks, because ``all_registers -rise_clock`` does

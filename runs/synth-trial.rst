@@ -6,14 +6,14 @@ Synthesis at the slow corner (SS, 0.63 V, 100 C) with the flow's SDC at
 (data-register resets removed). Cells are counted from the netlist's cell
 list with buffers and ties aside, as the plan's section on sizing asks.
 
-=====================  ======  ========  =========  =====  ==========  ==========
-Run                    LANES   Cells     Logic      Regs   Area (um2)  Est. slack
-=====================  ======  ========  =========  =====  ==========  ==========
-first RTL              4       56,205    56,129     15,847 25,052.8    +5 ps
-first RTL              3       46,326    46,257     12,664 19,633.9    n/a
-resets removed         4       55,588    55,505     15,974 24,932.8    n/a
-resets removed         3       44,973    44,927     12,664 19,425.1    n/a
-=====================  ======  ========  =========  =====  ==========  ==========
+=====================  ======  ========  =========  ======  ==========  ==========
+Run                    LANES   Cells     Logic      Regs    Area (um2)  Est. slack
+=====================  ======  ========  =========  ======  ==========  ==========
+first RTL              4       56,205    56,129     15,847  25,052.8    +5 ps
+first RTL              3       46,326    46,257     12,664  19,633.9    n/a
+resets removed         4       55,588    55,505     15,974  24,932.8    n/a
+resets removed         3       44,973    44,927     12,664  19,425.1    n/a
+=====================  ======  ========  =========  ======  ==========  ==========
 
 Area includes the macros (16,854 um2 at four lanes, 12,991.5 at three). The
 estimated slack is synthesis's own layout estimate, printed only for the
