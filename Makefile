@@ -40,7 +40,7 @@ FINAL_INPUTS = $(BUILD)/eco/lorca_dfa.def flow/config.mk flow/route.mk flow/rc.t
 FLOW_SETTING = $(shell $(FLOW_MAKE) print-$(1) | sed -n 's/^$(1): //p')
 
 .PHONY: synth floorplan place equiv cts route final do-synth do-floorplan do-place do-cts do-route do-final check-floorplan \
-  stage-timing stage-clocks
+  stage-timing stage-clocks handoff do-handoff handoff-fault
 
 # SYNTHESIS
 synth:
@@ -222,6 +222,69 @@ do-final:
 	python3 scripts/supply_bumps.py $(BUILD)/final/lorca_dfa.def $(SIGNOFF_CONFIG) || \
 	  { echo "final: run scripts/supply_bumps.py $(BUILD)/final/lorca_dfa.def and update [power] in $(SIGNOFF_CONFIG)"; exit 1; }
 	flow/stamp.sh -w $(STAMPS)/final $(FINAL_INPUTS)
+
+# HAND-OFF VIEWS of the final layout for the parent: GDS, abstract, netlist
+# and constraints by mode, and a timing model and parasitics for each corner
+HANDOFF := build/handoff
+HANDOFF_WORK := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_THREADS := 4
+HANDOFF_SESSION = ODB_FILE=$(BUILD)/final/lorca_dfa.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_PORTS=$(HANDOFF_WORK)/ports.txt \
+  HANDOFF_THREADS=$(HANDOFF_THREADS) $(OWN_SESSION) $(LAYOUT_TCL)
+HANDOFF_INPUTS = $(BUILD)/final/lorca_dfa.odb $(BUILD)/final/lorca_dfa.def $(BUILD)/final/lorca_dfa.gds \
+  scripts/floorplan_record.tcl flow/handoff_views.tcl flow/handoff_check.tcl \
+  flow/handoff_sdc.tcl flow/handoff_model.tcl flow/views.tcl flow/rc.tcl constraints/func.sdc constraints/bist.sdc \
+  constraints/shift.sdc
+
+handoff: final
+	@flow/stamp.sh $(STAMPS)/handoff $(HANDOFF_INPUTS) && echo "handoff: inputs unchanged" || \
+	  $(MAKE) --no-print-directory do-handoff
+
+do-handoff:
+	rm -rf $(HANDOFF) $(HANDOFF_WORK) $(STAMPS)/handoff
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	cp $(BUILD)/final/lorca_dfa.gds $(HANDOFF)/lorca_dfa.gds
+	@for mode in func bist shift; do \
+	  HANDOFF_MODE=$$mode $(HANDOFF_SESSION) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 || \
+	    { tail $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
+	  grep "^HANDOFF:" $(HANDOFF_WORK)/sdc_$$mode.log; \
+	done
+	$(HANDOFF_SESSION) flow/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 || { tail $(HANDOFF_WORK)/views.log; exit 1; }
+	@grep "^HANDOFF:" $(HANDOFF_WORK)/views.log
+	HANDOFF_LEF=$(HANDOFF)/lorca_dfa.lef $(HANDOFF_SESSION) flow/handoff_check.tcl > $(HANDOFF_WORK)/check.log 2>&1 || \
+	  { tail -20 $(HANDOFF_WORK)/check.log; exit 1; }
+	@grep "^LEF CHECK" $(HANDOFF_WORK)/check.log
+	@# The parent drives and loads the ports itself, so the model is written
+	@# from func.sdc without the block's assumed driving cells and loads.
+	sed '/^set_driving_cell \|^set_load /d' constraints/func.sdc > $(HANDOFF_WORK)/model.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "handoff: model and parasitics at the $$corner corner"; \
+	  HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_WORK)/model.sdc $(HANDOFF_SESSION) flow/handoff_model.tcl \
+	    > $(HANDOFF_WORK)/model_$$corner.log 2>&1 || { tail $(HANDOFF_WORK)/model_$$corner.log; exit 1; }; \
+	  grep "^HANDOFF:\|WARNING" $(HANDOFF_WORK)/model_$$corner.log; \
+	done
+	RECORD_DEF=$(BUILD)/final/lorca_dfa.def openroad -exit -no_splash -no_init scripts/floorplan_record.tcl \
+	  > $(HANDOFF_WORK)/floorplan.log 2>&1 || { tail $(HANDOFF_WORK)/floorplan.log; exit 1; }
+	grep "^OUTLINE\|^MACRO\|^BIST\|^PINS\|^SUPPLY" $(HANDOFF_WORK)/floorplan.log > $(HANDOFF)/lorca_dfa_floorplan.txt
+	@# The kit's extraction rules hold one RC model, so the wires are the same
+	@# at every corner and one SPEF is handed over.
+	cp $(HANDOFF_WORK)/lorca_dfa_slow.spef $(HANDOFF)/lorca_dfa.spef
+	cd $(HANDOFF) && sha256sum lorca_dfa* > manifest.txt
+	@cat $(HANDOFF)/manifest.txt
+	flow/stamp.sh -w $(STAMPS)/handoff $(HANDOFF_INPUTS)
+
+# The abstract's check fails on a copy without the apb_psel pin and with VSS
+# moved to M8.
+handoff-fault: handoff
+	mkdir -p $(BUILD)/fault
+	awk '/^  PIN apb_psel$$/ {skip = 1} !skip {print} /^  END apb_psel$$/ {skip = 0}' $(HANDOFF)/lorca_dfa.lef | \
+	  awk '/^  PIN VSS$$/ {vss = 1} /^  END VSS$$/ {vss = 0} vss {sub(/LAYER M9/, "LAYER M8")} {print}' \
+	  > $(BUILD)/fault/lorca_dfa.lef
+	! HANDOFF_LEF=$(BUILD)/fault/lorca_dfa.lef $(HANDOFF_SESSION) flow/handoff_check.tcl > $(BUILD)/fault/handoff_check.log 2>&1
+	@grep "FAIL" $(BUILD)/fault/handoff_check.log
+	@grep -q "^  FAIL  port apb_psel has no pin" $(BUILD)/fault/handoff_check.log
+	@grep -q "^  FAIL  supply pin VSS is on M8" $(BUILD)/fault/handoff_check.log
+	@echo "handoff-fault: the broken abstract fails the check, as it must"
 
 # STAGE REPORTS: setup and hold of each mode at both corners, and the clock
 # arrivals at registers, port registers and macros at each corner
