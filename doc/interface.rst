@@ -122,6 +122,8 @@ Port               Dir  Width  Meaning
 =================  ===  =====  ================================================
 
 ``scan_en`` and ``scan_mode`` must be low in functional operation.
+``scan_mode`` changes only while ``STATUS.IDLE`` is set, no rule command is
+busy and no march runs.
 
 Registers
 ---------

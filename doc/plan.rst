@@ -352,6 +352,8 @@ saved state). It alone binds and unbinds slots.
   another tag, never one of its own. After ``PASS_LIMIT`` beats have passed a
   waiting beat, none passes until it is placed, so bound slots drain and a new
   stream gets a slot. ``s_axis_tready`` is low when both entries are full.
+  A beat that none of these rules holds leaves the ingress buffer in the
+  cycle after it was taken, also when its slot is bound.
 
 Full throughput needs streams interleaved at the port, with no stream more
 than two beats ahead of its slot. A stream sent as back-to-back beats runs at
@@ -595,7 +597,9 @@ synchronizer's first stage. In ``scan_mode``:
 - each SRAM's read data is replaced by its scan bypass register, which
   captures the macro's write data with the address, write enable and chip
   enable folded in by XOR, so the logic on both sides of the macro stays
-  testable;
+  testable. The fold is the same in every wrapper of one macro size, so
+  macros that share address and controls capture equal words from equal
+  write data;
 - the APB domain is clocked from ``clk`` through ``clock_mux``, so all chains
   shift on one clock at 200 MHz with no lockup latch;
 - the reset synchronizers are bypassed.

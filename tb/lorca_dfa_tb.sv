@@ -1,12 +1,17 @@
 // Self-checking top-level testbench of the scan engine.
 `timescale 1ns / 1ps
 
-// The drivers assign on the clock edge with nonblocking assignments, so that
-// the design takes the old value at that edge in every simulator. The clock
-// periods and the watchdog come from plusargs, so their delays are not
-// constants.
+// The clock periods and the watchdog come from plusargs, so their delays are
+// not constants. The BIST pin is still written with nonblocking assignments
+// at the edge.
 /* verilator lint_off INITIALDLY */
 /* verilator lint_off ZERODLY */
+
+// Inputs change a quarter clk period after the edge that the test waits on,
+// in a process of their own, so the caller stays on the edge. Verilator runs
+// a nonblocking write in a task as a blocking one, which at the edge races
+// the design's registers, and at the falling edge it would race the monitor.
+`define DRIVE(target, value) fork #(drive_ns) target = value; join_none
 
 module lorca_dfa_tb;
 
@@ -46,6 +51,7 @@ module lorca_dfa_tb;
   // CLOCKS
   real period_ns = 1.0;
   real pclk_ns = 10.0;
+  real drive_ns = 0.25;
   logic clk = 1'b0;
   logic pclk = 1'b0;
 
@@ -222,6 +228,7 @@ module lorca_dfa_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("pclk_ns=%f", pclk_ns));
+    drive_ns = period_ns / 4.0;
     fork
       forever begin
         #(period_ns / 2.0);
@@ -487,13 +494,17 @@ module lorca_dfa_tb;
       apb_reply_done = 1'b0;
       @(posedge pclk);
       apb_setup_ns = $realtime;
-      apb_paddr <= apb_request_address;
-      apb_pwrite <= apb_request_write;
-      apb_pwdata <= apb_request_wdata;
-      apb_psel <= 1'b1;
-      apb_penable <= 1'b0;
+      fork
+        #(drive_ns) begin
+          apb_paddr = apb_request_address;
+          apb_pwrite = apb_request_write;
+          apb_pwdata = apb_request_wdata;
+          apb_psel = 1'b1;
+          apb_penable = 1'b0;
+        end
+      join_none
       @(posedge pclk);
-      apb_penable <= 1'b1;
+      `DRIVE(apb_penable, 1'b1);
       forever begin
         @(negedge pclk);
         if (!presetn || apb_abort) break;
@@ -510,9 +521,13 @@ module lorca_dfa_tb;
       end
       @(posedge pclk);
       apb_end_ns = $realtime;
-      apb_psel <= 1'b0;
-      apb_penable <= 1'b0;
-      apb_pwrite <= 1'b0;
+      fork
+        #(drive_ns) begin
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+          apb_pwrite = 1'b0;
+        end
+      join_none
       apb_accesses++;
       apb_request = 1'b0;
     end
@@ -726,8 +741,11 @@ module lorca_dfa_tb;
 
   // INGRESS DRIVER
   // A request returns at the edge that takes the beat, so requests made back
-  // to back give beats in consecutive cycles.
+  // to back give beats in consecutive cycles. A request made at a rising edge
+  // is driven in that cycle, any other in the next.
   bit         axis_request = 1'b0;
+  real        axis_request_ns = 0.0;
+  bit         axis_taken = 1'b0;
   bit [63:0]  axis_data = '0;
   bit [7:0]   axis_keep = '0;
   bit         axis_last = 1'b0;
@@ -736,21 +754,24 @@ module lorca_dfa_tb;
 
   initial begin
     forever begin
-      wait (axis_request);
-      // a request made at a rising edge is driven at once, any other on the next
-      if ($realtime != clk_rise_ns) @(posedge clk);
-      s_axis_tdata <= axis_data;
-      s_axis_tkeep <= axis_keep;
-      s_axis_tlast <= axis_last;
-      s_axis_tid <= axis_tag;
-      s_axis_tuser <= axis_user;
-      s_axis_tvalid <= 1'b1;
-      do @(negedge clk); while (!s_axis_tready && !send_abort);
       @(posedge clk);
-      s_axis_tvalid <= 1'b0;
-      axis_request = 1'b0;
+      if (axis_taken) begin
+        axis_taken = 1'b0;
+        axis_request = 1'b0;
+      end
+      #(drive_ns);
+      s_axis_tvalid = axis_request && axis_request_ns <= clk_rise_ns;
+      if (s_axis_tvalid) begin
+        s_axis_tdata = axis_data;
+        s_axis_tkeep = axis_keep;
+        s_axis_tlast = axis_last;
+        s_axis_tid = axis_tag;
+        s_axis_tuser = axis_user;
+      end
     end
   end
+
+  always @(negedge clk) if (s_axis_tvalid && (s_axis_tready || send_abort)) axis_taken = 1'b1;
 
   task automatic send_beat(input bit [63:0] data, input bit [7:0] keep, input bit last, input bit [5:0] tag,
                            input bit [12:0] user);
@@ -759,6 +780,7 @@ module lorca_dfa_tb;
     axis_last = last;
     axis_tag = tag;
     axis_user = user;
+    axis_request_ns = $realtime;
     axis_request = 1'b1;
     wait (!axis_request);
   endtask
@@ -902,10 +924,10 @@ module lorca_dfa_tb;
   // RESETS
   task automatic core_reset(input int cycles);
     @(posedge clk);
-    rst_n <= 1'b0;
+    `DRIVE(rst_n, 1'b0);
     send_abort = 1'b1;
     repeat (cycles) @(posedge clk);
-    rst_n <= 1'b1;
+    `DRIVE(rst_n, 1'b1);
     @(posedge clk);
     send_abort = 1'b0;
   endtask
@@ -949,10 +971,10 @@ module lorca_dfa_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (20) @(posedge clk);
-    rst_n <= 1'b1;
+    `DRIVE(rst_n, 1'b1);
     @(posedge pclk);
     @(posedge pclk);
-    presetn <= 1'b1;
+    `DRIVE(presetn, 1'b1);
     repeat (4) @(posedge pclk);
 
     run_test(test_name);

@@ -176,6 +176,7 @@
     if (part == "" || part == "waiting") streams_waiting_stream();
     if (part == "" || part == "epochs") streams_epoch_reports();
     if (part == "" || part == "epoch_sweep") streams_epoch_sweep();
+    if (part == "" || part == "reuse_accept") streams_reuse_accept();
     quiesce("streams");
   endtask
 
@@ -243,7 +244,7 @@
         end
         result_ready_pct[lane] = -1;
         @(posedge clk);
-        m_result_ready[lane] <= 1'b0;
+        `DRIVE(m_result_ready[lane], 1'b0);
         state = setup.random_state(random);
         send_stream_beat(tag, state, 1'b1, 1'b0, 8'hFF, 10);
         idle_cycles(90);
@@ -252,12 +253,8 @@
           fail($sformatf("streams: the stream meant for lane %0d is not at its head", lane));
         // the holders may go, the next beat can bind anywhere
         for (int h = 0; h < lane; h++) result_ready_pct[h] = 100;
-        // Release the link on the falling edge. Verilator runs a nonblocking
-        // write made in a task as a blocking one, so at the rising edge it
-        // would race the design's registers.
         @(posedge clk);
-        @(negedge clk);
-        m_result_ready[lane] = 1'b1;
+        `DRIVE(m_result_ready[lane], 1'b1);
         // the eighth result leaves at the eighth edge from here
         repeat (8 + offset - 1) @(posedge clk);
         send_stream_beat(tag, state, 1'b0, 1'b1, 8'hFF, 10);
@@ -380,6 +377,41 @@
     wait_idle("streams: epoch sweep");
   endtask
 
+  // A new stream on a tag whose slot has just taken the stream before it,
+  // zero to three cycles after that stream's TLAST beat, and a stream of
+  // another tag right behind it. The slot holds nothing of the epoch that the
+  // new stream takes, so its first beat is placed at once and the ingress
+  // never holds two beats.
+  task automatic streams_reuse_accept();
+    bit [11:0] state;
+    for (int gap = 0; gap < 4; gap++) begin
+      int tag = 56 + 2 * gap;
+      int other = tag + 1;
+      all_ready(100);
+      history_on = 1'b1;
+      accept_history.delete();
+      state = setup.random_state(random);
+      send_stream_beat(tag, state, 1'b1, 1'b1, 8'hFF, 10);
+      idle_cycles(gap);
+      state = setup.random_state(random);
+      send_stream_beat(tag, state, 1'b1, 1'b1, 8'hFF, 10);
+      state = setup.random_state(random);
+      send_stream_beat(other, state, 1'b1, 1'b0, 8'hFF, 10);
+      send_stream_beat(other, state, 1'b0, 1'b1, 8'hFF, 10);
+      history_on = 1'b0;
+      if (accept_history.size() != 4) begin
+        fail($sformatf("streams: %0d of 4 beats taken behind a reused tag", accept_history.size()));
+      end else begin
+        for (int b = 1; b < 4; b++)
+          if (accept_history[b] - accept_history[b - 1] != ((b == 1) ? gap + 1 : 1))
+            fail($sformatf("streams: tag %0d reused after %0d idle cycles: beat %0d taken %0d cycles after beat %0d, expected %0d",
+                           tag, gap, b, accept_history[b] - accept_history[b - 1], b - 1, (b == 1) ? gap + 1 : 1));
+      end
+      drain("streams: reuse accept");
+      wait_idle("streams: reuse accept");
+    end
+  endtask
+
   // RESETS
   task automatic test_resets();
     bit [31:0] data;
@@ -444,9 +476,9 @@
     join_none
     idle_cycles(200);
     @(posedge pclk);
-    presetn <= 1'b0;
+    `DRIVE(presetn, 1'b0);
     repeat (6) @(posedge pclk);
-    presetn <= 1'b1;
+    `DRIVE(presetn, 1'b1);
     apb_access(1'b0, REG_ID, '0, data, error, done);
     if (!done || error || data != ID_VALUE)
       fail($sformatf("resets: access in the first cycle after the APB reset: done %0b error %0b data %08h", done,
@@ -461,9 +493,9 @@
         apb_access(1'b1, REG_RULE_WDATA0 + 16'd12, marker, data, error, done);
         begin
           repeat (4) @(posedge pclk);
-          presetn <= 1'b0;
+          `DRIVE(presetn, 1'b0);
           repeat (4) @(posedge pclk);
-          presetn <= 1'b1;
+          `DRIVE(presetn, 1'b1);
         end
       join
       if (done) fail("resets: an access cut by the APB reset still got a response");
@@ -511,10 +543,10 @@
           begin
             repeat (phase + 1) @(posedge pclk);
             @(posedge clk);
-            rst_n <= 1'b0;
+            `DRIVE(rst_n, 1'b0);
             reset_ns = $realtime;
             repeat (10) @(posedge clk);
-            rst_n <= 1'b1;
+            `DRIVE(rst_n, 1'b1);
           end
         join
         if (!done) fail($sformatf("resets: phase %0d kind %0d: the access never ended", phase, kind));
@@ -555,9 +587,9 @@
       begin
         repeat (3) @(posedge pclk);
         @(posedge clk);
-        rst_n <= 1'b0;
+        `DRIVE(rst_n, 1'b0);
         repeat (10) @(posedge clk);
-        rst_n <= 1'b1;
+        `DRIVE(rst_n, 1'b1);
       end
     join
     wait_core_ready();
@@ -590,9 +622,9 @@
     start = cycle;
     if (by_pin) begin
       @(posedge clk);
-      bist_start <= 1'b1;
+      `DRIVE(bist_start, 1'b1);
       repeat (4) @(posedge clk);
-      bist_start <= 1'b0;
+      `DRIVE(bist_start, 1'b0);
     end else begin
       apb_write(REG_BIST_CMD, 32'h1);
     end
@@ -613,9 +645,9 @@
       idle_cycles(500);
       apb_write(REG_BIST_CMD, 32'h1);
       @(posedge clk);
-      bist_start <= 1'b1;
+      `DRIVE(bist_start, 1'b1);
       repeat (4) @(posedge clk);
-      bist_start <= 1'b0;
+      `DRIVE(bist_start, 1'b0);
     end
     while (!bist_done) begin
       @(negedge clk);
@@ -641,9 +673,9 @@
     bit [31:0] status, fails;
     if (by_pin) begin
       @(posedge clk);
-      bist_start <= 1'b1;
+      `DRIVE(bist_start, 1'b1);
       repeat (4) @(posedge clk);
-      bist_start <= 1'b0;
+      `DRIVE(bist_start, 1'b0);
     end else begin
       apb_write(REG_BIST_CMD, 32'h1);
     end
@@ -1044,12 +1076,12 @@
   // must read back the same word for every entry, whatever the bypass holds.
   task automatic scan_resets();
     @(posedge clk);
-    rst_n <= 1'b0;
-    presetn <= 1'b0;
+    `DRIVE(rst_n, 1'b0);
+    `DRIVE(presetn, 1'b0);
     send_abort = 1'b1;
     repeat (8) @(posedge clk);
-    rst_n <= 1'b1;
-    presetn <= 1'b1;
+    `DRIVE(rst_n, 1'b1);
+    `DRIVE(presetn, 1'b1);
     repeat (4) @(posedge clk);
     send_abort = 1'b0;
   endtask
@@ -1057,6 +1089,7 @@
   task automatic test_scan();
     int free_leaf = -1;
     bit [31:0] data;
+    bit [7:0] list_addresses[4] = '{8'h00, 8'h5A, 8'hA3, 8'hFF};
     start_engine();
     random_traffic(100, 24, 30, 1'b0);
     quiesce("scan: traffic before");
@@ -1064,7 +1097,7 @@
 
     // into scan mode: the APB port now runs on clk
     @(posedge clk);
-    scan_mode <= 1'b1;
+    `DRIVE(scan_mode, 1'b1);
     pclk_follows_clk = 1'b1;
     scan_resets();
     wait_core_ready();
@@ -1101,9 +1134,30 @@
                            seen[lane][w], lane, seen[0][w]));
     end
 
+    // Both match-list macros take the same address and controls, so staging
+    // halves that are equal must read back alike from the two bypass words.
+    // Only reads, so the lists that the image reaches stay intact.
+    foreach (list_addresses[a]) begin
+      bit [31:0] half[2];
+      bit [31:0] seen[4];
+      foreach (half[w]) half[w] = random.next();
+      for (int w = 0; w < 4; w++) apb_write(REG_RULE_WDATA0 + 16'(4 * w), half[w % 2]);
+      for (int w = 0; w < 4; w++) begin
+        rule_spacing();
+        apb_write(REG_RULE_CMD, rule_cmd(list_addresses[a], TARGET_LIST, 1'b1, w, 0));
+        last_rule_cmd_ns = $realtime;
+        wait_rule_done("scan: match-list read");
+        apb_read(REG_RULE_RDATA, seen[w]);
+      end
+      for (int w = 0; w < 2; w++)
+        if (seen[w + 2] != seen[w])
+          fail($sformatf("scan: match list %02h word %0d reads %08h from the high macro and %08h from the low one",
+                         list_addresses[a], w, seen[w + 2], seen[w]));
+    end
+
     // back to functional mode; the entries written above are not reached
     @(posedge clk);
-    scan_mode <= 1'b0;
+    `DRIVE(scan_mode, 1'b0);
     pclk_follows_clk = 1'b0;
     @(posedge clk);
     scan_resets();
