@@ -381,34 +381,63 @@
   // zero to three cycles after that stream's TLAST beat, and a stream of
   // another tag right behind it. The slot holds nothing of the epoch that the
   // new stream takes, so its first beat is placed at once and the ingress
-  // never holds two beats.
+  // never holds two beats. The pattern runs with the reused tag bound to
+  // every slot in turn. One-byte streams hold the slots that bind before it
+  // while the result links are stalled, and with no slot freed the n-th
+  // binding goes to lane n % LANES, slot n / LANES.
   task automatic streams_reuse_accept();
     bit [11:0] state;
-    for (int gap = 0; gap < 4; gap++) begin
-      int tag = 56 + 2 * gap;
-      int other = tag + 1;
-      all_ready(100);
-      history_on = 1'b1;
-      accept_history.delete();
-      state = setup.random_state(random);
-      send_stream_beat(tag, state, 1'b1, 1'b1, 8'hFF, 10);
-      idle_cycles(gap);
-      state = setup.random_state(random);
-      send_stream_beat(tag, state, 1'b1, 1'b1, 8'hFF, 10);
-      state = setup.random_state(random);
-      send_stream_beat(other, state, 1'b1, 1'b0, 8'hFF, 10);
-      send_stream_beat(other, state, 1'b0, 1'b1, 8'hFF, 10);
-      history_on = 1'b0;
-      if (accept_history.size() != 4) begin
-        fail($sformatf("streams: %0d of 4 beats taken behind a reused tag", accept_history.size()));
-      end else begin
-        for (int b = 1; b < 4; b++)
-          if (accept_history[b] - accept_history[b - 1] != ((b == 1) ? gap + 1 : 1))
-            fail($sformatf("streams: tag %0d reused after %0d idle cycles: beat %0d taken %0d cycles after beat %0d, expected %0d",
-                           tag, gap, b, accept_history[b] - accept_history[b - 1], b - 1, (b == 1) ? gap + 1 : 1));
+    for (int position = 0; position < 6 * LANES; position++) begin
+      int lane = position % LANES;
+      for (int gap = 0; gap < 4; gap++) begin
+        int tag = 56 + 2 * gap;
+        // no slot is left for the last position, so the other stream goes to the newest holder
+        int other = (position < 6 * LANES - 1) ? tag + 1 : position - 1;
+
+        // holders
+        all_ready(100);
+        for (int i = 0; i < LANES; i++) result_ready_pct[i] = 0;
+        for (int h = 0; h < position; h++) begin
+          last_lane[h] = -1;
+          state = setup.random_state(random);
+          send_stream_beat(h, state, 1'b1, 1'b1, 8'h01, 0);
+          idle_cycles(1);
+        end
+        idle_cycles(8);
+
+        // reuse
+        last_lane[tag] = -1;
+        history_on = 1'b1;
+        accept_history.delete();
+        state = setup.random_state(random);
+        send_stream_beat(tag, state, 1'b1, 1'b1, 8'hFF, 10);
+        idle_cycles(gap);
+        state = setup.random_state(random);
+        send_stream_beat(tag, state, 1'b1, 1'b1, 8'hFF, 10);
+        state = setup.random_state(random);
+        send_stream_beat(other, state, 1'b1, 1'b0, 8'hFF, 10);
+        send_stream_beat(other, state, 1'b0, 1'b1, 8'hFF, 10);
+        history_on = 1'b0;
+        if (accept_history.size() != 4) begin
+          fail($sformatf("streams: %0d of 4 beats taken behind a reused tag", accept_history.size()));
+        end else begin
+          for (int b = 1; b < 4; b++)
+            if (accept_history[b] - accept_history[b - 1] != ((b == 1) ? gap + 1 : 1))
+              fail($sformatf("streams: tag %0d on lane %0d slot %0d reused after %0d idle cycles: beat %0d taken %0d cycles after beat %0d, expected %0d",
+                             tag, lane, position / LANES, gap, b, accept_history[b] - accept_history[b - 1], b - 1,
+                             (b == 1) ? gap + 1 : 1));
+        end
+        drain("streams: reuse accept");
+        wait_idle("streams: reuse accept");
+
+        // placement
+        if (last_lane[tag] != lane)
+          fail($sformatf("streams: tag %0d meant for lane %0d slot %0d ran on lane %0d", tag, lane, position / LANES,
+                         last_lane[tag]));
+        for (int h = 0; h < position; h++)
+          if (last_lane[h] != h % LANES)
+            fail($sformatf("streams: holder %0d meant for lane %0d ran on lane %0d", h, h % LANES, last_lane[h]));
       end
-      drain("streams: reuse accept");
-      wait_idle("streams: reuse accept");
     end
   endtask
 
