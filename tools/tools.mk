@@ -11,6 +11,8 @@ PNR_EXE ?= /usr/local/bin/laypnr
 # LAYOUT_TCL SCRIPT: a script of OpenROAD commands, in a fresh session
 LAYOUT_TCL = $(PNR_EXE) -exit -no_splash -threads 8
 FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE)
+# The ECO's hold repair, in the router's own options
+ECO_HOLD_REPAIR := tools/eco_hold.tcl
 
 # SIMULATION
 SIM_EXE ?= poppy
