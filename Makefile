@@ -32,10 +32,11 @@ CTS_INPUTS = $(BUILD)/place/lorca_dfa.def flow/config.mk flow/cts.mk flow/pre_ct
 ROUTE_INPUTS = $(BUILD)/cts/lorca_dfa.def flow/config.mk flow/route.mk flow/pre_global_route.tcl flow/rc.tcl flow/views.tcl \
   flow/report_timing.tcl \
   flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl
-ECO_INPUTS = $(BUILD)/route/lorca_dfa.def flow/config.mk flow/cts.mk flow/route.mk flow/eco.tcl flow/rc.tcl flow/views.tcl \
+ECO_INPUTS = $(BUILD)/route/lorca_dfa.def flow/config.mk flow/cts.mk flow/route.mk flow/eco.tcl $(ECO_HOLD_REPAIR) \
+  flow/rc.tcl flow/views.tcl \
   flow/report_timing.tcl flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl
 FINAL_INPUTS = $(BUILD)/eco/lorca_dfa.def flow/config.mk flow/route.mk flow/rc.tcl flow/write_def.tcl \
-  scripts/check_floorplan.tcl scripts/cell_mix.tcl scripts/supply_bumps.py
+  scripts/check_floorplan.tcl scripts/cell_mix.tcl
 # A setting of the stock flow, as it resolves with the project's
 FLOW_SETTING = $(shell $(FLOW_MAKE) print-$(1) | sed -n 's/^$(1): //p')
 
@@ -189,7 +190,8 @@ do-eco:
 	mkdir -p $(BUILD)/eco
 	ECO_INPUT=$(BUILD)/route/lorca_dfa.odb ECO_OUTPUT=$(BUILD)/eco/lorca_dfa.odb ECO_DIR=$(BUILD)/eco \
 	  ECO_DONT_USE="$(call FLOW_SETTING,DONT_USE_CELLS)" ECO_FILL_CELLS="$(call FLOW_SETTING,FILL_CELLS)" \
-	  ECO_HOLD_MARGIN=$(call FLOW_SETTING,HOLD_SLACK_MARGIN) $(OWN_SESSION) $(LAYOUT_TCL) flow/eco.tcl \
+	  ECO_HOLD_MARGIN=$(call FLOW_SETTING,HOLD_SLACK_MARGIN) ECO_HOLD_REPAIR=$(ECO_HOLD_REPAIR) $(OWN_SESSION) \
+	  $(LAYOUT_TCL) flow/eco.tcl \
 	  > $(BUILD)/eco/eco.log 2>&1 || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
 	grep "^ECO:" $(BUILD)/eco/eco.log
 	cp $(BUILD)/route/lorca_dfa.sdc $(BUILD)/eco/lorca_dfa.sdc
@@ -218,9 +220,6 @@ do-final:
 	MIX_DEF=$(BUILD)/final/lorca_dfa.def openroad -exit -no_splash -no_init scripts/cell_mix.tcl \
 	  > $(BUILD)/final/cell_mix.txt 2>&1 || true
 	@grep "^CELL\|^FIGURE" $(BUILD)/final/cell_mix.txt
-	@# The sign-off's supply feed points stand in its configuration and follow the outline.
-	python3 scripts/supply_bumps.py $(BUILD)/final/lorca_dfa.def $(SIGNOFF_CONFIG) || \
-	  { echo "final: run scripts/supply_bumps.py $(BUILD)/final/lorca_dfa.def and update [power] in $(SIGNOFF_CONFIG)"; exit 1; }
 	flow/stamp.sh -w $(STAMPS)/final $(FINAL_INPUTS)
 
 # HAND-OFF VIEWS of the final layout for the parent: GDS, abstract, netlist
@@ -397,7 +396,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/lorca_dfa.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: lock function early ci signoff signoff-timing own-checks
+.PHONY: lock function early ci signoff signoff-timing own-checks ir-bumps
 
 lock:
 	$(SIGNOFF) lock
@@ -422,6 +421,16 @@ signoff:
 	$(MAKE) --no-print-directory own-checks
 	@python3 -c "import json; print('signoff:', json.load(open('$(SIGNOFF_OUT)/full/report.json'))['verdict'])"
 	@test "$$(cat $(SIGNOFF_OUT)/full.rc)" = 0
+
+# IR drop from supply bumps. The sign-off feeds every M9 strap over its whole
+# length, as the parent's grid would. This study feeds the same grid from a
+# 50 um bump array instead, in a copy of the configuration that holds the
+# bumps' feed points.
+ir-bumps: final
+	mkdir -p $(SIGNOFF_OUT)
+	cp $(SIGNOFF_CONFIG) $(SIGNOFF_OUT)/lorca_dfa_bumps.toml
+	python3 scripts/supply_bumps.py $(BUILD)/final/lorca_dfa.def >> $(SIGNOFF_OUT)/lorca_dfa_bumps.toml
+	$(SIGNOFF) run $(SIGNOFF_OUT)/lorca_dfa_bumps.toml --only grid,power,ir --out $(SIGNOFF_OUT)/ir-bumps
 
 own-checks:
 	$(MAKE) --no-print-directory stage-clocks STAGE=final PARASITICS=extract

@@ -49,12 +49,17 @@ report_slack before
 # REPAIR ON EXTRACTED WIRES
 # Placement estimates and global routes read hold up to 40 ps better at the
 # fast corner than the extracted wires, most of it at the macro inputs, so
-# hold is repaired again here with the margin of the tree step.
+# hold is repaired again here with the margin of the tree step. The tool
+# layer may give its own hold repair as a script.
 set before [net_pins $block]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {[info exists ::env(ECO_HOLD_REPAIR)] && $::env(ECO_HOLD_REPAIR) ne ""} {
+  source $::env(ECO_HOLD_REPAIR)
+} else {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 detailed_placement
 check_placement -verbose
 

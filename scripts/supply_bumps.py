@@ -60,19 +60,7 @@ def main():
     for name, points in sorted(bumps(die, nets).items()):
         text = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{name} = [{text}]")
-    if len(sys.argv) < 3:
-        print("\n".join(lines))
-        return
-    # With a configuration: its feed points must be those of this layout.
-    import tomllib
-    with open(sys.argv[2], "rb") as handle:
-        given = tomllib.load(handle).get("power", {}).get("sources", {})
-    wanted = tomllib.loads("\n".join(lines))["sources"]
-    for name in sorted(wanted):
-        same = [[round(v, 3) if isinstance(v, float) else v for v in point] for point in given.get(name, [])] == wanted[name]
-        print(f"BUMPS: {name} {len(wanted[name])} feed points, {'as configured' if same else 'NOT as configured'}")
-        if not same:
-            sys.exit(1)
+    print("\n".join(lines))
 
 
 if __name__ == "__main__":
