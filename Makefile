@@ -22,21 +22,24 @@ SYNTH_SETTINGS := $(STAMPS)/synth.settings
 SYNTH_INPUTS = $(SYNTH_SETTINGS) $(RTL_FILES) $(SYNTH_SCRIPT) constraints/flow.sdc tools/tools.mk
 FLOORPLAN_INPUTS = $(BUILD)/synth/lorca_dfa.v flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/rc.tcl flow/write_def.tcl flow/picture.tcl constraints/flow.sdc \
-  scripts/check_floorplan.tcl
+  scripts/check_floorplan.tcl flow/kit_views.tcl
 PLACE_INPUTS = $(BUILD)/floorplan/lorca_dfa.def flow/config.mk flow/scan_stitch.tcl flow/rc.tcl flow/views.tcl \
   flow/check_place.tcl flow/report_timing.tcl flow/write_def.tcl flow/picture.tcl constraints/flow.sdc constraints/func.sdc constraints/bist.sdc \
-  constraints/shift.sdc scripts/check_floorplan.tcl scripts/cell_mix.tcl
+  constraints/shift.sdc scripts/check_floorplan.tcl flow/kit_views.tcl scripts/cell_mix.tcl
 MODE_SDC = constraints/flow.sdc constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
 CTS_INPUTS = $(BUILD)/place/lorca_dfa.def flow/config.mk flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/rc.tcl \
-  flow/views.tcl flow/report_timing.tcl flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl
+  flow/views.tcl flow/report_timing.tcl flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl \
+  flow/kit_views.tcl
 ROUTE_INPUTS = $(BUILD)/cts/lorca_dfa.def flow/config.mk flow/route.mk flow/pre_global_route.tcl flow/rc.tcl flow/views.tcl \
   flow/report_timing.tcl \
-  flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl
+  flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl \
+  flow/kit_views.tcl
 ECO_INPUTS = $(BUILD)/route/lorca_dfa.def flow/config.mk flow/cts.mk flow/route.mk flow/eco.tcl $(ECO_HOLD_REPAIR) \
   flow/rc.tcl flow/views.tcl \
-  flow/report_timing.tcl flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl
+  flow/report_timing.tcl flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl \
+  flow/kit_views.tcl
 FINAL_INPUTS = $(BUILD)/eco/lorca_dfa.def flow/config.mk flow/route.mk flow/rc.tcl flow/write_def.tcl \
-  scripts/check_floorplan.tcl scripts/cell_mix.tcl
+  scripts/check_floorplan.tcl flow/kit_views.tcl scripts/cell_mix.tcl flow/picture.tcl
 # A setting of the stock flow, as it resolves with the project's
 FLOW_SETTING = $(shell $(FLOW_MAKE) print-$(1) | sed -n 's/^$(1): //p')
 
@@ -217,6 +220,8 @@ do-final:
 	for kind in odb def gds v sdc; do cp $(FLOW_RESULTS)/6_final.$$kind $(BUILD)/final/lorca_dfa.$$kind; done
 	grep -E "PSM-|Worstcase voltage|Average IR|Worstcase IR|Percentage drop" $(FLOW_WORK)/logs/asap7/lorca_dfa/base/6_report.log || true
 	$(MAKE) --no-print-directory check-floorplan STAGE=final
+	DEF_FILE=$(BUILD)/final/lorca_dfa.def PICTURE_FILE=$(BUILD)/final/lorca_dfa.png PICTURE_LAYERS=M5,M6,M7 \
+	  PICTURE_NETS=1 PICTURE_WIDTH=900 $(PICTURE) > $(BUILD)/final/picture.log 2>&1
 	MIX_DEF=$(BUILD)/final/lorca_dfa.def openroad -exit -no_splash -no_init scripts/cell_mix.tcl \
 	  > $(BUILD)/final/cell_mix.txt 2>&1 || true
 	@grep "^CELL\|^FIGURE" $(BUILD)/final/cell_mix.txt
@@ -231,7 +236,7 @@ HANDOFF_THREADS := 4
 HANDOFF_SESSION = ODB_FILE=$(BUILD)/final/lorca_dfa.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_PORTS=$(HANDOFF_WORK)/ports.txt \
   HANDOFF_THREADS=$(HANDOFF_THREADS) $(OWN_SESSION) $(LAYOUT_TCL)
 HANDOFF_INPUTS = $(BUILD)/final/lorca_dfa.odb $(BUILD)/final/lorca_dfa.def $(BUILD)/final/lorca_dfa.gds \
-  scripts/floorplan_record.tcl flow/handoff_views.tcl flow/handoff_check.tcl \
+  scripts/floorplan_record.tcl flow/kit_views.tcl flow/handoff_views.tcl flow/handoff_check.tcl \
   flow/handoff_sdc.tcl flow/handoff_model.tcl flow/views.tcl flow/rc.tcl constraints/func.sdc constraints/bist.sdc \
   constraints/shift.sdc
 

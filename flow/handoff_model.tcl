@@ -3,19 +3,9 @@
 # corners loaded, the fast model was seen to take the slow clock-to-output.
 set_thread_count $::env(HANDOFF_THREADS)
 set corner $::env(HANDOFF_CORNER)
-set kit_corner [dict get {slow SS typical TT fast FF} $corner]
-set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] kit_views.tcl]
 define_corners $corner
-foreach vt {R L SL} {
-  foreach group [list AO_${vt}VT_${kit_corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${kit_corner}_nldm_220122.lib.gz \
-                   OA_${vt}VT_${kit_corner}_nldm_211120.lib.gz SEQ_${vt}VT_${kit_corner}_nldm_220123.lib \
-                   SIMPLE_${vt}VT_${kit_corner}_nldm_211120.lib.gz] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
-  }
-}
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+read_kit_liberty $corner
 
 # DESIGN AND CONSTRAINTS
 read_db $::env(ODB_FILE)

@@ -1,25 +1,9 @@
 # VIEWS AND LAYOUT
 # One corner a session, as sign-off times the clocks.
-set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] ../flow/kit_views.tcl]
 set corner $::env(CLOCK_CORNER)
-set kit_corner [dict get {slow SS fast FF typical TT} $corner]
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
-  read_lef $platform/lef/$macro.lef
-}
-foreach vt {R L SL} {
-  foreach group [list AO_${vt}VT_${kit_corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${kit_corner}_nldm_220122.lib.gz \
-                   OA_${vt}VT_${kit_corner}_nldm_211120.lib.gz SEQ_${vt}VT_${kit_corner}_nldm_220123.lib \
-                   SIMPLE_${vt}VT_${kit_corner}_nldm_211120.lib.gz] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
-  }
-}
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+read_kit_lefs
+read_kit_liberty $corner
 read_def $::env(CLOCK_DEF)
 set mode $::env(CLOCK_MODE)
 set ::clock_tree_built 1

@@ -1,12 +1,6 @@
 # VIEWS AND DESIGN
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
-  read_lef $platform/lef/$macro.lef
-}
+source [file join [file dirname [info script]] ../flow/kit_views.tcl]
+read_kit_lefs
 read_def $::env(RECORD_DEF)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
