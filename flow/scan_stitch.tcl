@@ -1,4 +1,4 @@
-global block buffer_master
+global block buffer_master apb_clock
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -49,6 +49,20 @@ proc first_stage {inst} {
   return 0
 }
 
+# In functional mode scan_out is timed on clk, so a chain that ends on a
+# register of the APB domain would make a crossing from pclk. Those registers
+# are clocked from the test clock mux, before any clock buffer.
+set apb_clock [[[$block findInst u_pclk_mux.u_cell] findITerm Y] getNet]
+proc apb_domain {inst} {
+  global apb_clock
+  expr {[[$inst findITerm CLK] getNet] eq $apb_clock}
+}
+set apb_flops [llength [lmap flop $flops {expr {[apb_domain [lindex $flop 2]] ? 1 : [continue]}}]]
+if {$apb_flops == 0} {
+  error "no scan flop is clocked from u_pclk_mux.u_cell"
+}
+puts "SCAN: $apb_flops flops on the APB clock"
+
 # CHAIN ORDER
 # The flops are cut into equal slices from west to east, one a chain, so the
 # chains differ by one flop at most. Each chain runs south through the west
@@ -81,13 +95,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set east [expr {!$east}]
     }
   }
-  # The flop nearest the end that is no first stage moves to the end. The
-  # north rows hold runs of synchronizers, so swapping neighbours is not enough.
+  # The flop nearest the end that is neither a first stage nor on the APB
+  # clock moves to the end. The north rows hold runs of synchronizers and APB
+  # registers, so swapping neighbours is not enough.
   set last [expr {[llength $chain_order] - 1}]
   set index $last
-  while {[first_stage [lindex $chain_order $index]]} {
-    if {[incr index -1] < $last - 32} {
-      error "chain $chain ends on synchronizer stages only"
+  while {[first_stage [lindex $chain_order $index]] || [apb_domain [lindex $chain_order $index]]} {
+    if {[incr index -1] < $last - 64} {
+      error "chain $chain ends on synchronizer stages or APB registers only"
     }
   }
   set flop [lindex $chain_order $index]

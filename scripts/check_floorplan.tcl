@@ -367,6 +367,11 @@ if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)} {
   }
   check [expr {[llength $on_sync] == 0}] "no chain ends on a synchronizer's first stage $on_sync"
 
+  # Before the clock tree, the APB registers hang on the test clock mux's output.
+  set apb_clock [[[$block findInst u_pclk_mux.u_cell] findITerm Y] getNet]
+  set on_apb [lmap last $ends {expr {$last ne "" && [[$last findITerm CLK] getNet] eq $apb_clock ? [$last getName] : [continue]}}]
+  check [expr {[llength $on_apb] == 0}] "no chain ends on an APB register $on_apb"
+
   set unconnected 0
   foreach flop $flops {
     if {[[$flop findITerm SE] getNet] eq "NULL" || [[$flop findITerm SI] getNet] eq "NULL"} {

@@ -70,13 +70,6 @@ from = ["u_apb_bridge.ack_rdata", "u_apb_bridge.ack_error"]
 to = ["u_apb_slave.apb_prdata", "u_apb_slave.apb_pslverr"]
 reason = "held from before the acknowledge rises until the request falls, and taken by the APB side only when its synchronized acknowledge rises"
 
-[[crossing]]
-scheme = "other"
-from = ["u_apb_slave.req_addr", "u_apb_slave.req_wdata"]
-to = ["scan_out"]
-modes = ["func", "bist"]
-reason = "a chain that ends on an APB register drives scan_out, which is read only in scan shift, when the test clock mux clocks every chain from clk; in func and bist the port carries no data"
-
 # POWER
 
 [power]
