@@ -419,10 +419,13 @@ signoff-timing:
 
 # The whole sign-off on a layout built afresh, then the project's own checks
 # of the final layout. It needs about 30 GB, so nothing heavy runs beside it.
+# After a change that moves the recorded figures, SIGNOFF_RECORD=--record
+# writes them to runs/signoff.csv, to be committed.
+SIGNOFF_RECORD ?=
 signoff:
 	rm -rf $(STAMPS) $(FLOW_WORK) $(addprefix $(BUILD)/,synth floorplan place cts route eco final)
 	$(MAKE) --no-print-directory final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.rc
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.rc
 	$(MAKE) --no-print-directory own-checks
 	@python3 -c "import json; print('signoff:', json.load(open('$(SIGNOFF_OUT)/full/report.json'))['verdict'])"
 	@test "$$(cat $(SIGNOFF_OUT)/full.rc)" = 0
