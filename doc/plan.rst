@@ -661,8 +661,13 @@ record under ``runs/``).
 Power
 -----
 
-Rails on M1 and M2 reach an M8/M9 mesh through via stacks. The macros' M4
-straps join the mesh through via stacks at the M9 crossings, with no power
-straps on M5 to M7. Signals stay on M2 to M7. The static IR budget is 3% of
-the supply per rail, with 3 mW for each active leaf macro and 1.5 mW for every
-other macro.
+Rails on M1 and M2 reach an M8/M9 mesh through via stacks. The M9 straps
+(1.2 um) run north to south at a quarter of a lane's pitch, so every macro
+has a strap of each net across it, and they are the block's supply pins. The
+M8 straps (0.096 um) run east to west midway between the rails, VDD and VSS
+in turn, and join the M9 straps of their net at every crossing. Over the
+macros only every eleventh pair of M8 straps remains, so that the stacks
+from the M9 straps down to the macros' M4 straps (six cuts) stay clear. There
+are no power straps on M5 to M7. Signals stay on M2 to M7. The static IR
+budget is 3% of the supply per rail, with 3 mW for each active leaf macro and
+1.5 mW for every other macro, judged with the M9 pins held at the supply.

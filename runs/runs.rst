@@ -107,3 +107,58 @@ the core in um2. A record of each run stands beside this table.
      - 0
      - 8,573
      - ``signoff-first.rst``
+   * - clean rebuild, make signoff
+     - ``9897570``
+     - 3
+     - ECO (stopped at the final stage's bump check)
+     - +21.1
+     - 0
+     - +12.6
+     - 0
+     - 0 (router)
+     - not read
+     - ``signoff-clean.rst``
+   * - grid trial, six-cut rail stacks
+     - ``9897570`` with grid trial
+     - 3
+     - global route (overflow)
+     - +11.1 (placed)
+     - 0
+     - -1.1 (placed)
+     - 5 edges
+     - not run
+     - not read
+     - ``signoff-clean.rst``
+   * - grid trial, two-cut rail stacks
+     - ``9897570`` with grid trial
+     - 3
+     - GDS; grid, routing, DRC; IR from bumps fails
+     - +35.9
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 8,448
+     - ``signoff-clean.rst``
+   * - clean rebuild, make signoff
+     - ``e8988c1``
+     - 3
+     - GDS, sign-off (fail: crossings, record)
+     - +36.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 8,448
+     - ``signoff-clean.rst``
+   * - clean rebuild, make signoff
+     - ``ae8d029``
+     - 3
+     - GDS, SIGNOFF PASS, own checks pass
+     - +38.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 8,416
+     - ``signoff-clean.rst``
