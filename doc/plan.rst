@@ -592,7 +592,8 @@ Scan
 
 Every flop is a scan flop. There are 12 chains, each within 5% of the longest,
 stitched by placement after the first global placement. No chain ends on a
-synchronizer's first stage. In ``scan_mode``:
+synchronizer's first stage, and none on an APB register, whose value would
+reach ``scan_out`` across from ``pclk`` in functional mode. In ``scan_mode``:
 
 - each SRAM's read data is replaced by its scan bypass register, which
   captures the macro's write data with the address, write enable and chip

@@ -162,3 +162,14 @@ the core in um2. A record of each run stands beside this table.
      - 0
      - 8,416
      - ``signoff-clean.rst``
+   * - CI, clean clone
+     - ``4f50d0e``
+     - 3
+     - global placement, equivalence, early check
+     - +8.4
+     - 0
+     - -1.0
+     - 0.099
+     - not run
+     - 7,661
+     - ``signoff-clean.rst``

@@ -195,3 +195,18 @@ check, with the M9 pins held at the supply, rose from 1.29% (layout of
 ``ce3a48b``) to 1.43%. This was not traced further; the likely cause is that
 the other net's M8 straps take some places of the rail stacks under each M9
 strap.
+
+CI on a clean clone, commit 4f50d0e
+-----------------------------------
+
+``.ci/run`` with an empty home directory passed in 8 minutes. The placed
+design (ideal clocks, placement parasitics) meets setup at SS in every mode
+with +8.4 ps in func and bist and +1588.8 ps in shift, against +14.4 ps with
+the earlier grid; hold at FF is -1.0 ps before the tree's repair. The
+placed netlist was proved equal to the RTL in 15 s, the early sign-off
+passed, and the floorplan check passed with its new scan rule::
+
+    pass  no chain ends on a synchronizer's first stage
+    pass  no chain ends on an APB register
+    FLOORPLAN CHECK PASS
+
