@@ -84,3 +84,8 @@ max = 11
 [[goal]]
 figure = "bench_max_state_loop_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+min = 28100
+max = 29100
