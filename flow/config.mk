@@ -33,8 +33,11 @@ export override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFAS
 # OUTLINE_ASPECT (die width over height); lanes, strips and macros by the hooks.
 export STARTING_UTILIZATION = 54
 export OUTLINE_ASPECT = 1.6
-export LANE_CHANNEL_WIDTH = 13.0
-export NORTH_STRIP_HEIGHT = 6.48
+# A lane's own cells fill a 17 um channel to about two thirds. The north
+# strip is the least that the north pins need; the outline gives it the rest
+# of the height over the macro stack.
+export LANE_CHANNEL_WIDTH = 17.0
+export NORTH_STRIP_HEIGHT = 2.16
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 # The hook places the macros, and the macro placer then only puts soft

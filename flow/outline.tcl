@@ -61,7 +61,10 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {^(u_result_egress|u_match_engine)\.} $name]} {
     set strip east
   } elseif {[regexp {^u_} $name]} {
-    set strip north
+    # The APB slave, bridge, control registers and BIST controller sit at the
+    # north end of the west strip, so the thin north strip keeps only what the
+    # north pins need.
+    set strip west
   }
   dict set cells $inst [list [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}] $strip]
 }

@@ -74,11 +74,117 @@ dict for {name row} $rows {
 # build that follows only takes it as it stands.
 pdngen -skip_trim
 
+# MESH OVER THE MACROS
+# Each macro draws its current through the M9 straps that cross it, and a
+# strap that no bump covers must be fed sideways on M8. Every place of the
+# core mesh whose strap clears the other net's stacks over a macro carries a
+# strap across it, joined to the core's straps at its edges and to the M9
+# straps of its net where no stack stands.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set m8 [$tech findLayer M8]
+set m9 [$tech findLayer M9]
+set half_width [expr {round($mesh_width * $dbu / 2)}]
+set clear [expr {round(0.05 * $dbu)}]
+
+# M8 shapes and V8 cuts of both nets, vias by their extent
+set shapes [dict create VDD {} VSS {}]
+set cuts {}
+set straps9 [dict create VDD {} VSS {}]
+set template {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} { set via [$box getTechVia] }
+        set bottom [[$via getBottomLayer] getName]
+        set top [[$via getTopLayer] getName]
+        if {$bottom eq "M8" || $top eq "M8"} {
+          dict lappend shapes $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        if {$bottom eq "M8"} {
+          lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          if {$template eq {} && $net_name eq "VDD" && [$box getDY] <= 2 * $half_width + 10} {
+            set template $box
+          }
+        }
+      } elseif {[$box getTechLayer] eq $m8} {
+        dict lappend shapes $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } elseif {[$box getTechLayer] eq $m9 && [$box getWireShapeType] eq "STRIPE"} {
+        dict lappend straps9 $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+if {$template eq {}} {
+  error "the core grid has no M8 to M9 via to copy"
+}
+set template_via [$template getBlockVia]
+if {$template_via eq "NULL"} { set template_via [$template getTechVia] }
+lassign [$template getViaXY] template_x template_y
+set template_dx [expr {$template_x - ([$template xMin] + [$template xMax]) / 2}]
+set template_dy [expr {$template_y - ([$template yMin] + [$template yMax]) / 2}]
+
+proc gap {low high box} {
+  return [expr {max([lindex $box 1] - $high, $low - [lindex $box 3])}]
+}
+
+set added [dict create VDD 0 VSS 0]
+set vias [dict create VDD 0 VSS 0]
+set wires [dict create VDD [odb::dbSWire_create [$block findNet VDD] ROUTED] VSS [odb::dbSWire_create [$block findNet VSS] ROUTED]]
+set pitch [expr {round($row_height * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set bbox [$inst getBBox]
+  set x0 [$bbox xMin]; set x1 [$bbox xMax]; set y0 [$bbox yMin]; set y1 [$bbox yMax]
+  set first [expr {int(ceil(($y0 + $half_width - $core_lly * $dbu - 1.5 * $pitch) / double($pitch)))}]
+  for {set k $first} {$core_lly * $dbu + (1.5 + $k) * $pitch + $half_width <= $y1} {incr k} {
+    set y [expr {round($core_lly * $dbu + (1.5 + $k) * $pitch)}]
+    set net_name [expr {$k % 2 == 0 ? "VDD" : "VSS"}]
+    set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+    set low [expr {$y - $half_width}]
+    set high [expr {$y + $half_width}]
+    set ok 1
+    foreach box [dict get $shapes $other] {
+      if {[lindex $box 2] <= $x0 || [lindex $box 0] >= $x1} { continue }
+      if {[gap $low $high $box] < $clear} { set ok 0; break }
+    }
+    if {!$ok} { continue }
+    set exists 0
+    foreach box [dict get $shapes $net_name] {
+      if {[lindex $box 2] <= $x0 || [lindex $box 0] >= $x1} { continue }
+      set g [gap $low $high $box]
+      if {$g >= 0 && $g < $clear} { set ok 0; break }
+      if {[lindex $box 1] == $low && [lindex $box 3] == $high && [lindex $box 0] <= $x0 && [lindex $box 2] >= $x1} { set exists 1 }
+    }
+    if {!$ok || $exists} { continue }
+    odb::dbSBox_create [dict get $wires $net_name] $m8 $x0 $low $x1 $high STRIPE
+    dict incr added $net_name
+    foreach strap [dict get $straps9 $net_name] {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sx1 <= $x0 || $sx0 >= $x1 || $sy0 > $low || $sy1 < $high} { continue }
+      set cx [expr {($sx0 + $sx1) / 2}]
+      set free 1
+      foreach cut $cuts {
+        if {[lindex $cut 2] + $clear <= $sx0 || [lindex $cut 0] - $clear >= $sx1} { continue }
+        if {[gap $low $high $cut] < 2 * $clear} { set free 0; break }
+      }
+      if {$free} {
+        odb::dbSBox_create [dict get $wires $net_name] $template_via [expr {$cx + $template_dx}] [expr {$y + $template_dy}] STRIPE
+        lappend cuts [list $sx0 $low $sx1 $high]
+        dict incr vias $net_name
+      }
+    }
+  }
+}
+puts "GRID: M8 straps added over the macros: VDD [dict get $added VDD], VSS [dict get $added VSS];\
+  vias to M9: VDD [dict get $vias VDD], VSS [dict get $vias VSS]"
+
 # The grid builder leaves 40 nm between the M8 straps of two grids, at every
 # macro edge, and a short piece of strap closes each such gap. Wider gaps are
 # its cut-outs around the other net's vias and stay open.
-set block [ord::get_db_block]
-set m8 [[ord::get_db_tech] findLayer M8]
 set widest_gap [expr {round(0.06 * [$block getDbUnitsPerMicron])}]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]

@@ -60,12 +60,14 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 spread $results east [expr {$core_lly + 1.0}] [expr {$list_bottom - 1.0}]
 
-# NORTH EDGE: SCAN, CLOCKS, APB AND BIST
-# Each scan chain covers one slice of the die from west to east, starting and
-# ending at the north edge, so its two ports sit above the middle of its
-# slice. The clocks, the APB port and BIST take the middle of the edge, where
-# the clock roots and the control registers that feed every lane are placed.
-global taken slot_count
+# NORTH EDGE: APB, BIST, SCAN AND CLOCKS
+# The APB and BIST ports stand over the west strip, whose north end holds the
+# APB slave, the control registers and the BIST controller. Each scan chain
+# covers one slice of the die from west to east, starting and ending at the
+# north edge, so its two ports sit above the middle of its slice. The clocks,
+# resets and scan controls take the middle of the edge, where the clock roots
+# are placed.
+global taken slot_count slot_pitch
 set slot_pitch 0.384
 set slot_count [expr {int(($core_urx - $core_llx) / $slot_pitch)}]
 set taken {}
@@ -81,26 +83,34 @@ proc take_slot {wanted} {
   }
   error "no free pin slot on the north edge"
 }
+proc north_pin {name slot} {
+  global core_llx die_height slot_pitch
+  place_pin -pin_name $name -layer M5 -location [list [expr {$core_llx + ($slot + 0.5) * $slot_pitch}] $die_height] \
+    -force_to_die_boundary
+}
+
+set control [ports pclk presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr \
+               bist_start bist_done bist_pass]
+set next 0
+foreach name $control {
+  set next [take_slot $next]
+  north_pin $name $next
+}
 
 set chains $::env(SCAN_CHAIN_COUNT)
 set slice [expr {($core_urx - $core_llx) / $chains}]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set middle [expr {int(($chain + 0.5) * $slice / $slot_pitch)}]
   foreach name [list scan_in\[$chain\] scan_out\[$chain\]] offset {-1 1} {
-    set slot [take_slot [expr {$middle + $offset}]]
-    place_pin -pin_name $name -layer M5 -location [list [expr {$core_llx + ($slot + 0.5) * $slot_pitch}] $die_height] \
-      -force_to_die_boundary
+    north_pin $name [take_slot [expr {$middle + $offset}]]
   }
 }
 
-set control [ports apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* pclk presetn clk rst_n scan_en scan_mode \
-               bist_start bist_done bist_pass apb_prdata* apb_pready apb_pslverr]
-set first [expr {$slot_count / 2 - [llength $control] / 2}]
-foreach name $control {
-  set slot [take_slot $first]
-  place_pin -pin_name $name -layer M5 -location [list [expr {$core_llx + ($slot + 0.5) * $slot_pitch}] $die_height] \
-    -force_to_die_boundary
-  set first [expr {$slot + 1}]
+set roots [ports clk rst_n scan_en scan_mode]
+set next [expr {$slot_count / 2 - [llength $roots] / 2}]
+foreach name $roots {
+  set next [take_slot $next]
+  north_pin $name $next
 }
 
 # Every port has a place.
