@@ -14,6 +14,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/lorca_dfa/base
 # Sessions of the project's own scripts outside the stock flow
 OWN_SESSION = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+# The unit picture needs a Python with the klayout module
+PYTHON_EXE ?= python3
 PICTURE = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(USER) openroad -no_init -no_splash -exit flow/picture.tcl
 MODES := flow func bist shift
 
@@ -39,7 +41,7 @@ ECO_INPUTS = $(BUILD)/route/lorca_dfa.def flow/config.mk flow/cts.mk flow/route.
   flow/report_timing.tcl flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl \
   flow/kit_views.tcl
 FINAL_INPUTS = $(BUILD)/eco/lorca_dfa.def flow/config.mk flow/route.mk flow/rc.tcl flow/write_def.tcl \
-  scripts/check_floorplan.tcl flow/kit_views.tcl scripts/cell_mix.tcl flow/picture.tcl
+  scripts/check_floorplan.tcl flow/kit_views.tcl scripts/cell_mix.tcl flow/picture.tcl scripts/picture_units.py
 # A setting of the stock flow, as it resolves with the project's
 FLOW_SETTING = $(shell $(FLOW_MAKE) print-$(1) | sed -n 's/^$(1): //p')
 
@@ -222,6 +224,8 @@ do-final:
 	$(MAKE) --no-print-directory check-floorplan STAGE=final
 	DEF_FILE=$(BUILD)/final/lorca_dfa.def PICTURE_FILE=$(BUILD)/final/lorca_dfa.png PICTURE_LAYERS=M5,M6,M7 \
 	  PICTURE_NETS=1 PICTURE_WIDTH=900 $(PICTURE) > $(BUILD)/final/picture.log 2>&1
+	$(PYTHON_EXE) scripts/picture_units.py $(BUILD)/final/lorca_dfa.def $(BUILD)/final/lorca_dfa_units.png \
+	  > $(BUILD)/final/picture_units.log 2>&1 || { tail $(BUILD)/final/picture_units.log; exit 1; }
 	MIX_DEF=$(BUILD)/final/lorca_dfa.def openroad -exit -no_splash -no_init scripts/cell_mix.tcl \
 	  > $(BUILD)/final/cell_mix.txt 2>&1 || true
 	@grep "^CELL\|^FIGURE" $(BUILD)/final/cell_mix.txt
@@ -401,7 +405,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/lorca_dfa.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: lock function early ci signoff signoff-timing own-checks ir-bumps
+.PHONY: lock function early ci signoff signoff-timing own-checks ir-bumps worst-paths
 
 lock:
 	$(SIGNOFF) lock
@@ -445,6 +449,11 @@ own-checks:
 	$(MAKE) --no-print-directory check-floorplan STAGE=final
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory xcheck
+
+# The three worst setup paths at SS and hold paths at FF of each mode, as a
+# table for the run records
+worst-paths:
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/full --output $(SIGNOFF_OUT)/worst_paths.rst
 
 # CI: the RTL checks run beside the flow through global placement, then the
 # equivalence proof and the early constraint check on the placed design.
