@@ -436,13 +436,16 @@ signoff:
 
 # IR drop from supply bumps. The sign-off feeds every M9 strap over its whole
 # length, as the parent's grid would. This study feeds the same grid from a
-# 50 um bump array instead, in a copy of the configuration that holds the
-# bumps' feed points.
+# bump array of BUMP_PITCH instead, in a copy of the configuration that holds
+# the bumps' feed points.
+BUMP_PITCH ?= 50
+BUMPS_SUFFIX = $(if $(filter 50,$(BUMP_PITCH)),,-$(BUMP_PITCH))
+BUMPS_CONFIG = $(SIGNOFF_OUT)/lorca_dfa_bumps$(BUMPS_SUFFIX).toml
 ir-bumps: final
 	mkdir -p $(SIGNOFF_OUT)
-	cp $(SIGNOFF_CONFIG) $(SIGNOFF_OUT)/lorca_dfa_bumps.toml
-	python3 scripts/supply_bumps.py $(BUILD)/final/lorca_dfa.def >> $(SIGNOFF_OUT)/lorca_dfa_bumps.toml
-	$(SIGNOFF) run $(SIGNOFF_OUT)/lorca_dfa_bumps.toml --only grid,power,ir --out $(SIGNOFF_OUT)/ir-bumps
+	cp $(SIGNOFF_CONFIG) $(BUMPS_CONFIG)
+	python3 scripts/supply_bumps.py $(BUILD)/final/lorca_dfa.def $(BUMP_PITCH) >> $(BUMPS_CONFIG)
+	$(SIGNOFF) run $(BUMPS_CONFIG) --only grid,power,ir --out $(SIGNOFF_OUT)/ir-bumps$(BUMPS_SUFFIX)
 
 own-checks:
 	$(MAKE) --no-print-directory stage-clocks STAGE=final PARASITICS=extract

@@ -4,9 +4,9 @@ import re
 import sys
 
 # BUMP ARRAY
-# Rows of bumps 50 um apart, VDD and VSS taking turns every 25 um along a row
-# and shifting by one place from row to row, so each rail has a bump every
-# 50 um both ways. A bump is a 16 um pad that feeds every strap of its rail
+# Rows of bumps a pitch apart (50 um unless the second argument gives one),
+# VDD and VSS taking turns every half pitch along a row and shifting by one
+# place from row to row, so each rail has a bump every pitch both ways. A bump is a 16 um pad that feeds every strap of its rail
 # beneath it at three points along the strap.
 PITCH = 50.0
 PAD = 16.0
@@ -34,17 +34,17 @@ def straps(def_file):
     return die, found
 
 
-def bumps(die, nets):
+def bumps(die, nets, pitch):
     width, height = die[2] - die[0], die[3] - die[1]
-    rows = int((height - 2 * MARGIN) // PITCH) + 1
-    places = int((width - 2 * MARGIN) // (PITCH / 2)) + 1
-    y_first = (height - (rows - 1) * PITCH) / 2
-    x_first = (width - (places - 1) * PITCH / 2) / 2
+    rows = int((height - 2 * MARGIN) // pitch) + 1
+    places = int((width - 2 * MARGIN) // (pitch / 2)) + 1
+    y_first = (height - (rows - 1) * pitch) / 2
+    x_first = (width - (places - 1) * pitch / 2) / 2
     result = {name: [] for name in nets}
     for row in range(rows):
-        y = y_first + row * PITCH
+        y = y_first + row * pitch
         for place in range(places):
-            x = x_first + place * PITCH / 2
+            x = x_first + place * pitch / 2
             name = "VDD" if (place + row) % 2 == 0 else "VSS"
             for strap_x, low, high in nets[name]:
                 if abs(strap_x - x) <= PAD / 2:
@@ -56,8 +56,11 @@ def bumps(die, nets):
 
 def main():
     die, nets = straps(sys.argv[1])
+    pitch = float(sys.argv[2]) if len(sys.argv) > 2 else PITCH
     lines = []
-    for name, points in sorted(bumps(die, nets).items()):
+    for name, points in sorted(bumps(die, nets, pitch).items()):
+        if not points:
+            sys.exit(f"supply_bumps: no bump of {name} covers an M9 strap at a pitch of {pitch} um")
         text = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{name} = [{text}]")
     print("\n".join(lines))
