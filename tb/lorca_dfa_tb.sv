@@ -471,10 +471,59 @@ module lorca_dfa_tb;
                      apb_prdata, apb_psel, apb_penable, apb_pwrite, apb_pready));
   end
 
+  // APB MASTER CHECK
+  // The protocol of the driven pins, and the place of each completion in its
+  // stretch of PSEL high. The protocol check is off unless a test sets
+  // apb_watch, because an access cut by the APB reset or an abort breaks the
+  // protocol on purpose.
+  bit         apb_watch = 1'b0;
+  longint     apb_completions = 0;
+  int         apb_run = 0;            // completions since PSEL was last low
+  int         apb_seen_run = 0;       // of the last completion
+  bit [15:0]  apb_seen_address = '0;
+  bit         apb_seen_write = 1'b0;
+  int         apb_seen_waits = 0;
+  int         apb_waits = 0;
+  bit [2:0]   apb_phase_seen = '0;    // psel, penable and completion in the last cycle
+  bit [48:0]  apb_fields_seen = '0;
+
+  always @(negedge pclk) begin
+    bit [48:0] fields;
+    fields = {apb_paddr, apb_pwrite, apb_pwdata};
+    if (!presetn) begin
+      apb_run = 0;
+      apb_phase_seen = '0;
+    end else begin
+      if (apb_watch) begin
+        if (apb_phase_seen[2] && !apb_phase_seen[0] && !(apb_psel && apb_penable && fields == apb_fields_seen))
+          fail($sformatf("APB master: %s phase of %03h not followed by the same access (psel %0b penable %0b)",
+                         apb_phase_seen[1] ? "wait" : "setup", apb_fields_seen[48:33], apb_psel, apb_penable));
+        if ((!apb_phase_seen[2] || apb_phase_seen[0]) && apb_psel && apb_penable)
+          fail($sformatf("APB master: access phase of %03h without a setup phase", apb_paddr));
+      end
+      if (!apb_psel) apb_run = 0;
+      if (apb_psel && apb_penable && !apb_pready) apb_waits++;
+      if (apb_psel && apb_penable && apb_pready) begin
+        apb_completions++;
+        apb_seen_run = apb_run;
+        apb_seen_address = apb_paddr;
+        apb_seen_write = apb_pwrite;
+        apb_seen_waits = apb_waits;
+        apb_run++;
+      end
+      if (!apb_psel || !apb_penable || apb_pready) apb_waits = 0;
+      apb_phase_seen = {apb_psel, apb_penable, apb_psel && apb_penable && apb_pready};
+    end
+    apb_fields_seen = fields;
+  end
+
   // APB DRIVER
   // One process runs the protocol and tests hand it requests, so that the
-  // access code stands once in the compiled bench.
+  // access code stands once in the compiled bench. A chained request keeps
+  // PSEL high and has its setup phase in the cycle after the last PREADY. It
+  // must come in the time step in which the access before it returns.
   bit         apb_request = 1'b0;
+  bit         apb_request_chained = 1'b0;
   bit         apb_request_write = 1'b0;
   bit [15:0]  apb_request_address = '0;
   bit [31:0]  apb_request_wdata = '0;
@@ -485,24 +534,31 @@ module lorca_dfa_tb;
   real        apb_end_ns = 0.0;
 
   initial begin
+    bit held;
+    held = 1'b0;
     forever begin
       int waits;
-      wait (apb_request);
+      if (!held) begin
+        wait (apb_request);
+        if (apb_request_chained)
+          fail($sformatf("APB %s of %03h chained, but PSEL is already low", apb_request_write ? "write" : "read",
+                         apb_request_address));
+        @(posedge pclk);
+        apb_setup_ns = $realtime;
+        fork
+          #(drive_ns) begin
+            apb_paddr = apb_request_address;
+            apb_pwrite = apb_request_write;
+            apb_pwdata = apb_request_wdata;
+            apb_psel = 1'b1;
+            apb_penable = 1'b0;
+          end
+        join_none
+      end
       waits = 0;
       apb_reply_data = '0;
       apb_reply_error = 1'b0;
       apb_reply_done = 1'b0;
-      @(posedge pclk);
-      apb_setup_ns = $realtime;
-      fork
-        #(drive_ns) begin
-          apb_paddr = apb_request_address;
-          apb_pwrite = apb_request_write;
-          apb_pwdata = apb_request_wdata;
-          apb_psel = 1'b1;
-          apb_penable = 1'b0;
-        end
-      join_none
       @(posedge pclk);
       `DRIVE(apb_penable, 1'b1);
       forever begin
@@ -521,23 +577,33 @@ module lorca_dfa_tb;
       end
       @(posedge pclk);
       apb_end_ns = $realtime;
-      fork
-        #(drive_ns) begin
-          apb_psel = 1'b0;
-          apb_penable = 1'b0;
-          apb_pwrite = 1'b0;
-        end
-      join_none
       apb_accesses++;
       apb_request = 1'b0;
+      // The driver waits out the quarter period itself instead of forking,
+      // because whether PSEL stays high depends on a request that the caller
+      // makes only once it has this reply.
+      #(drive_ns);
+      held = apb_request && apb_request_chained && apb_reply_done;
+      if (held) begin
+        apb_setup_ns = apb_end_ns;
+        apb_paddr = apb_request_address;
+        apb_pwrite = apb_request_write;
+        apb_pwdata = apb_request_wdata;
+        apb_penable = 1'b0;
+      end else begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+      end
     end
   end
 
   task automatic apb_access(input bit write, input bit [15:0] address, input bit [31:0] wdata,
-                            output bit [31:0] rdata, output bit error, output bit done);
+                            output bit [31:0] rdata, output bit error, output bit done, input bit chained = 1'b0);
     apb_request_write = write;
     apb_request_address = address;
     apb_request_wdata = wdata;
+    apb_request_chained = chained;
     apb_request = 1'b1;
     wait (!apb_request);
     rdata = apb_reply_data;

@@ -8,6 +8,7 @@
       "resets":   return 600000.0;
       "bist":     return 800000.0;
       "apb":      return 600000.0;
+      "apb_held": return 200000.0;
       "rates":    return 400000.0;
       "tcam":     return 300000.0;
       "scan":     return 300000.0;
@@ -24,6 +25,7 @@
       "resets":   test_resets();
       "bist":     test_bist();
       "apb":      test_apb();
+      "apb_held": test_apb_held();
       "rates":    test_rates();
       "tcam":     test_tcam();
       "scan":     test_scan();
@@ -1043,6 +1045,383 @@
     // back to the image's list
     rule_write(TARGET_LIST, index, setup.image.match_list[index]);
     wait_idle("apb: queued match-list write");
+  endtask
+
+  // APB WITH PSEL HELD
+  // Chained accesses keep PSEL high from one transfer to the next. Each
+  // response is checked against the register map, and the pins must show a
+  // chained access in the same stretch of PSEL high as the one before it.
+  bit [31:0] held_status = 32'h1;
+  bit [31:0] held_fails = '0;
+  bit [31:0] held_rdata = '0;
+  bit [31:0] held_rule_cmd = '0;
+  bit        held_ctrl = 1'b0;
+  int        held_chained = 0;
+  int        held_waits_min = 1000;
+  int        held_waits_max = 0;
+
+  // what the pins showed of the access that just returned
+  task automatic held_pins(input bit chained, input bit write, input bit [15:0] address, input longint completions,
+                           input int run_before, input string what);
+    if (apb_completions != completions + 1) begin
+      fail($sformatf("%s: %0d completions on the pins for one access", what, apb_completions - completions));
+      return;
+    end
+    if (apb_seen_address != address || apb_seen_write != write)
+      fail($sformatf("%s: the pins completed a %s of %03h, the driver was given a %s of %03h", what,
+                     apb_seen_write ? "write" : "read", apb_seen_address, write ? "write" : "read", address));
+    if (chained && apb_seen_run != run_before + 1)
+      fail($sformatf("%s: PSEL fell between the access before and the chained %s of %03h", what,
+                     write ? "write" : "read", address));
+    if (!chained && apb_seen_run != 0)
+      fail($sformatf("%s: PSEL stayed high into the %s of %03h, which was not chained", what,
+                     write ? "write" : "read", address));
+    if (chained) begin
+      held_chained++;
+      if (apb_seen_waits < held_waits_min) held_waits_min = apb_seen_waits;
+      if (apb_seen_waits > held_waits_max) held_waits_max = apb_seen_waits;
+    end
+  endtask
+
+  task automatic held_access(input bit chained, input bit write, input bit [15:0] address, input bit [31:0] wdata,
+                             input bit expect_error, input bit [31:0] expected, input bit [31:0] mask,
+                             input string what, output bit [31:0] data);
+    bit error, done;
+    longint completions = apb_completions;
+    int run_before = apb_seen_run;
+    apb_access(write, address, wdata, data, error, done, chained);
+    held_pins(chained, write, address, completions, run_before, what);
+    if (!done) begin
+      fail($sformatf("%s: %s of %03h got no response", what, write ? "write" : "read", address));
+      return;
+    end
+    if (error != expect_error)
+      fail($sformatf("%s: %s of %03h ended with PSLVERR %0b, expected %0b", what, write ? "write" : "read", address,
+                     error, expect_error));
+    if (!error && apb_seen_waits == 0)
+      fail($sformatf("%s: %s of %03h served with no wait state", what, write ? "write" : "read", address));
+    if (!write && error && data != 0)
+      fail($sformatf("%s: read of %03h with an error returned %08h", what, address, data));
+    else if (!write && !error && (data & mask) != (expected & mask))
+      fail($sformatf("%s: read of %03h returned %08h, expected %08h", what, address, data & mask, expected & mask));
+  endtask
+
+  task automatic held_rule_wait(input string what);
+    bit [31:0] status;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      held_access(1'b1, 1'b0, REG_STATUS, '0, 1'b0, held_status, ~(32'h1 << RULE_BUSY), what, status);
+      if (!status[RULE_BUSY]) return;
+    end
+    fail($sformatf("%s: RULE_BUSY never cleared", what));
+  endtask
+
+  task automatic held_rule_read(input int target, input bit [7:0] address, input int word, input int lane,
+                                input string what);
+    bit [31:0] data;
+    bit [127:0] entry;
+    bit [31:0] command = rule_cmd(address, target, 1'b1, word, lane);
+    held_access(1'b1, 1'b1, REG_RULE_CMD, command, 1'b0, '0, '0, what, data);
+    last_rule_cmd_ns = $realtime;
+    held_rule_cmd = command;
+    held_rule_wait(what);
+    entry = model.image.read_entry(target, address);
+    held_rdata = entry[32*word +: 32];
+    held_access(1'b1, 1'b0, REG_RULE_RDATA, '0, 1'b0, held_rdata, '1, what, data);
+  endtask
+
+  // Each writable register written and read back in one stretch of PSEL
+  task automatic held_pairs();
+    bit [31:0] data;
+    bit [31:0] value;
+    held_access(1'b0, 1'b0, REG_CTRL, '0, 1'b0, 32'h0, '1, "apb_held: CTRL before", data);
+    for (int w = 0; w < 4; w++) begin
+      bit [15:0] address = REG_RULE_WDATA0 + 16'(4 * w);
+      value = random.next();
+      held_access(1'b1, 1'b1, address, value, 1'b0, '0, '0, "apb_held: staging write", data);
+      held_access(1'b1, 1'b0, address, '0, 1'b0, value, '1, "apb_held: staging read after its write", data);
+      held_access(1'b1, 1'b1, address, ~value, 1'b0, '0, '0, "apb_held: first of two writes", data);
+      value = random.next();
+      held_access(1'b1, 1'b1, address, value, 1'b0, '0, '0, "apb_held: second of two writes", data);
+      held_access(1'b1, 1'b0, address, '0, 1'b0, value, '1, "apb_held: read after two writes", data);
+      held_access(1'b1, 1'b0, address, '0, 1'b0, value, '1, "apb_held: second read", data);
+      staging[w] = value;
+    end
+    // neighbours in turn, so that data of the wrong access shows
+    for (int w = 0; w < 4; w++) begin
+      held_access(1'b1, 1'b1, REG_RULE_WDATA0 + 16'(4 * w), staging[w] ^ 32'h0F0F_F0F0, 1'b0, '0, '0,
+                  "apb_held: staging rewrite", data);
+      staging[w] ^= 32'h0F0F_F0F0;
+    end
+    for (int w = 3; w >= 0; w--)
+      held_access(1'b1, 1'b0, REG_RULE_WDATA0 + 16'(4 * w), '0, 1'b0, staging[w], '1, "apb_held: staging in turn",
+                  data);
+    held_access(1'b1, 1'b1, REG_CTRL, 32'hFFFF_FFFF, 1'b0, '0, '0, "apb_held: CTRL write", data);
+    held_access(1'b1, 1'b0, REG_CTRL, '0, 1'b0, 32'h1, '1, "apb_held: CTRL holds only EN", data);
+    held_access(1'b1, 1'b1, REG_CTRL, 32'hFFFF_FFFE, 1'b0, '0, '0, "apb_held: CTRL cleared", data);
+    held_access(1'b1, 1'b0, REG_CTRL, '0, 1'b0, 32'h0, '1, "apb_held: CTRL after its clear", data);
+  endtask
+
+  // STATUS, BIST_FAIL and rule read-back in one stretch, after a march that
+  // failed on one macro, so that neither register reads zero.
+  task automatic held_status_and_rules();
+    bit [31:0] data;
+    int macro = MACROS - 1;
+    bit [127:0] entry;
+    sram_fault_pkg::stuck_instance = macro_path(macro);
+    sram_fault_pkg::stuck_bit = random.below(macro_width(macro));
+    sram_fault_pkg::stuck_value = random.chance(50);
+    run_march(1'b0, MACROS'(1) << macro, "apb_held: march with a stuck bit");
+    sram_fault_pkg::stuck_instance = "";
+    held_status = (32'h1 << IDLE) | (32'h1 << BIST_DONE);
+    held_fails = 32'h1 << macro;
+
+    rule_write(TARGET_CLASS, 8'h3C, {96'd0, random.next()});
+    rule_write(TARGET_NODE, 8'h5E, {64'd0, 24'd0, random.next(), 8'(random.next())});
+    entry = {random.next(), random.next(), random.next(), random.next()};
+    rule_write(TARGET_LEAF_LO, 8'h77, entry);
+    rule_write(TARGET_LEAF_HI, 8'h77, ~entry);
+    rule_write(TARGET_LIST, 8'h21, {random.next(), random.next(), random.next(), random.next()});
+
+    held_access(1'b0, 1'b0, REG_STATUS, '0, 1'b0, held_status, '1, "apb_held: STATUS after the march", data);
+    held_access(1'b1, 1'b0, REG_BIST_FAIL, '0, 1'b0, held_fails, '1, "apb_held: BIST_FAIL after STATUS", data);
+    held_access(1'b1, 1'b0, REG_STATUS, '0, 1'b0, held_status, '1, "apb_held: STATUS after BIST_FAIL", data);
+    held_rule_read(TARGET_CLASS, 8'h3C, 0, 0, "apb_held: class word");
+    held_access(1'b1, 1'b0, REG_BIST_FAIL, '0, 1'b0, held_fails, '1, "apb_held: BIST_FAIL after RULE_RDATA", data);
+    held_rule_read(TARGET_LEAF_LO, 8'h77, 3, 1, "apb_held: leaf low word 3");
+    held_access(1'b1, 1'b0, REG_RULE_RDATA, '0, 1'b0, held_rdata, '1, "apb_held: RULE_RDATA again", data);
+    held_rule_read(TARGET_LEAF_HI, 8'h77, 1, 2, "apb_held: leaf high word 1");
+    held_rule_read(TARGET_NODE, 8'h5E, 1, LANES - 1, "apb_held: node word 1");
+    held_access(1'b1, 1'b0, REG_STATUS, '0, 1'b0, held_status, '1, "apb_held: STATUS after RULE_RDATA", data);
+    held_rule_read(TARGET_LIST, 8'h21, 2, 0, "apb_held: match list word 2");
+    held_rule_read(TARGET_LIST, 8'h21, 1, 0, "apb_held: match list word 1");
+    // a rejected read command changes neither RULE_CMD nor RULE_RDATA
+    held_access(1'b1, 1'b1, REG_RULE_CMD, rule_cmd(8'h77, TARGET_LEAF_LO, 1'b1, 0, LANES), 1'b1, '0, '0,
+                "apb_held: read of a lane above LANES", data);
+    held_access(1'b1, 1'b0, REG_RULE_RDATA, '0, 1'b0, held_rdata, '1, "apb_held: RULE_RDATA after a rejected command",
+                data);
+    held_access(1'b1, 1'b0, REG_RULE_CMD, '0, 1'b0, held_rule_cmd, '1, "apb_held: RULE_CMD after a rejected command",
+                data);
+    held_access(1'b1, 1'b0, REG_BIST_FAIL, '0, 1'b0, held_fails, '1, "apb_held: BIST_FAIL last", data);
+  endtask
+
+  // Writes, reads and errors of every kind in random order, each chained to
+  // the one before or after one to four idle cycles of the master's own.
+  task automatic held_mixed(input int count);
+    bit [15:0] unmapped[$] = '{16'h014, 16'h018, 16'h01C, 16'h038, 16'h03C, 16'h05C, 16'h060, 16'h100, 16'h800, 16'hFFFC};
+    bit [15:0] unaligned[$] = '{16'h001, 16'h002, 16'h003, 16'h006, 16'h022, 16'h041};
+    bit [15:0] read_only[$] = '{REG_ID, REG_STATUS, REG_BIST_FAIL, REG_RULE_RDATA};
+    bit [15:0] counters[$] = '{REG_CNT_BEATS, REG_CNT_RESULTS, REG_CNT_MATCHES, REG_CNT_NOSTART, REG_CNT_TRUNC,
+                               REG_CNT_NULL, REG_CNT_MISS};
+    bit chained = 1'b0;
+    int idle_gaps = 0;
+    for (int n = 0; n < count; n++) begin
+      bit write = random.chance(50);
+      bit [15:0] address;
+      bit [31:0] wdata = random.next();
+      bit error = 1'b0;
+      bit [31:0] expected = '0;
+      bit [31:0] data;
+      case (random.below(10))
+        0, 1: begin
+          int w = random.below(4);
+          address = REG_RULE_WDATA0 + 16'(4 * w);
+          expected = staging[w];
+          if (write) staging[w] = wdata;
+        end
+        2: begin
+          address = REG_CTRL;
+          expected = {31'd0, held_ctrl};
+          if (write) held_ctrl = wdata[0];
+        end
+        3: address = counters[random.below(counters.size())];
+        4: begin
+          address = read_only[random.below(read_only.size())];
+          error = write;
+          expected = (address == REG_ID) ? ID_VALUE : (address == REG_STATUS) ? held_status :
+                     (address == REG_BIST_FAIL) ? held_fails : held_rdata;
+        end
+        5: begin
+          address = unmapped[random.below(unmapped.size())];
+          error = 1'b1;
+        end
+        6: begin
+          address = unaligned[random.below(unaligned.size())];
+          error = 1'b1;
+        end
+        7: begin
+          address = REG_RULE_CMD;
+          expected = held_rule_cmd;
+          error = write;
+          wdata = rule_cmd(8'(wdata), 5 + random.below(3), wdata[31], 0, 0);
+        end
+        8: begin
+          address = REG_BIST_CMD;
+          wdata[0] = 1'b0;
+        end
+        default: address = REG_STATUS;
+      endcase
+      if (address == REG_STATUS) begin
+        expected = held_status;
+        error = write;
+      end
+      held_access(chained, write, address, wdata, error, expected, '1, $sformatf("apb_held: mixed access %0d", n),
+                  data);
+      chained = random.chance(60);
+      if (!chained) begin
+        idle_gaps++;
+        repeat (random.below(4)) @(posedge pclk);
+      end
+    end
+    $display("apb_held: %0d mixed accesses, %0d of them after idle cycles", count, idle_gaps);
+  endtask
+
+  // One stretch of PSEL across a core reset: writes and reads of a staging
+  // word, and reads of ID. An access must end with PSLVERR when it begins
+  // with the core in reset or in its stretch, or when rst_n falls four pclk
+  // cycles or more before it would have ended. One that begins four pclk
+  // cycles after the stretch must be served. In between either response is
+  // taken, but once an access after the reset is served, every later one
+  // must be.
+  task automatic held_across_reset();
+    int count = 44;
+    bit         write[$];
+    bit [15:0]  address[$];
+    bit [31:0]  wdata[$];
+    bit         error[$];
+    bit [31:0]  rdata[$];
+    real        begun[$];
+    real        ended[$];
+    real        fall_ns = 0.0;
+    real        rise_ns = 0.0;
+    int         length = 1000;
+    bit [31:0]  value = 32'h600D_0000;
+    bit [31:0]  data;
+    bit         served = 1'b0;
+    bit         cleared = 1'b0;
+    int         early = 0, refused = 0, late = 0;
+
+    held_access(1'b0, 1'b1, REG_RULE_WDATA0, value, 1'b0, '0, '0, "apb_held: staging word before the reset", data);
+    fork
+      for (int n = 0; n < count; n++) begin
+        bit is_write = (n % 3 == 0);
+        bit [15:0] target = (n % 3 == 2) ? REG_ID : REG_RULE_WDATA0;
+        bit [31:0] word = is_write ? 32'hC0DE_0000 | n : 32'h0;
+        bit failed, done;
+        longint completions = apb_completions;
+        int run_before = apb_seen_run;
+        apb_access(is_write, target, word, data, failed, done, 1'b1);
+        write.push_back(is_write);
+        address.push_back(target);
+        wdata.push_back(word);
+        error.push_back(failed);
+        rdata.push_back(data);
+        begun.push_back(apb_setup_ns);
+        ended.push_back(apb_end_ns);
+        held_pins(1'b1, is_write, target, completions, run_before, "apb_held: access across the core reset");
+        if (!done) begin
+          fail($sformatf("apb_held: access %0d across the core reset got no response", n));
+          break;
+        end
+      end
+      begin
+        repeat (50) @(posedge pclk);
+        @(posedge clk);
+        `DRIVE(rst_n, 1'b0);
+        fall_ns = $realtime + drive_ns;
+        repeat (200) @(posedge clk);
+        `DRIVE(rst_n, 1'b1);
+        rise_ns = $realtime + drive_ns;
+      end
+    join
+
+    foreach (begun[n])
+      if (ended[n] <= fall_ns) begin
+        int cycles = $rtoi((ended[n] - begun[n]) / pclk_ns + 0.5);
+        if (cycles < length) length = cycles;
+      end
+    foreach (begun[n]) begin
+      string access = $sformatf("apb_held: %s of %03h %0.1f ns after rst_n fell", write[n] ? "write" : "read",
+                                address[n], begun[n] - fall_ns);
+      bit [31:0] expected = (address[n] == REG_ID) ? ID_VALUE : value;
+      bit must_fail = 1'b0;
+      bit must_pass = 1'b0;
+      if (ended[n] > fall_ns && !cleared) begin
+        value = '0;
+        cleared = 1'b1;
+      end
+      if (ended[n] <= fall_ns) begin
+        must_pass = 1'b1;
+        early++;
+      end else if (begun[n] < fall_ns) begin
+        must_fail = fall_ns <= begun[n] + (length - 4) * pclk_ns;
+      end else if (begun[n] < rise_ns + (STRETCH - 2) * period_ns) begin
+        must_fail = 1'b1;
+        refused++;
+      end else if (begun[n] >= rise_ns + STRETCH * period_ns + 4 * pclk_ns) begin
+        must_pass = 1'b1;
+      end
+      if (served && error[n]) fail($sformatf("%s: PSLVERR after an access that the core had served", access));
+      if (begun[n] > fall_ns && !error[n]) begin
+        served = 1'b1;
+        late++;
+      end
+      if (must_fail && !error[n]) fail($sformatf("%s: ended without PSLVERR", access));
+      if (must_pass && error[n]) fail($sformatf("%s: ended with PSLVERR", access));
+      if (!write[n] && error[n] && rdata[n] != 0) fail($sformatf("%s: returned %08h with PSLVERR", access, rdata[n]));
+      if (!write[n] && !error[n] && rdata[n] != expected)
+        fail($sformatf("%s: returned %08h, expected %08h", access, rdata[n], expected));
+      if (write[n] && !error[n] && ended[n] <= fall_ns) value = wdata[n];
+      if (write[n] && !error[n] && begun[n] > fall_ns) value = wdata[n];
+    end
+    $display("apb_held: across the core reset %0d accesses served before it, %0d refused in it, %0d served after it",
+             early, refused, late);
+    $display("apb_held: %0d pclk cycles from setup to end of a chained access", length);
+    if (early < 3 || refused < 2 || late < 3) fail("apb_held: the chain did not span the core reset");
+    staging[0] = value;
+    held_ctrl = 1'b0;
+    held_status = 32'h1 << IDLE;
+    held_fails = '0;
+    held_rdata = '0;
+    held_rule_cmd = '0;
+  endtask
+
+  // every register at its reset value, and the rule entries kept
+  task automatic held_after_reset();
+    bit [31:0] data;
+    bit [15:0] counters[$] = '{REG_CNT_BEATS, REG_CNT_RESULTS, REG_CNT_MATCHES, REG_CNT_NOSTART, REG_CNT_TRUNC,
+                               REG_CNT_NULL, REG_CNT_MISS};
+    held_access(1'b0, 1'b0, REG_ID, '0, 1'b0, ID_VALUE, '1, "apb_held: ID after the reset", data);
+    held_access(1'b1, 1'b0, REG_CTRL, '0, 1'b0, 32'h0, '1, "apb_held: CTRL after the reset", data);
+    held_access(1'b1, 1'b0, REG_STATUS, '0, 1'b0, held_status, '1, "apb_held: STATUS after the reset", data);
+    held_access(1'b1, 1'b0, REG_BIST_CMD, '0, 1'b0, 32'h0, '1, "apb_held: BIST_CMD after the reset", data);
+    held_access(1'b1, 1'b0, REG_BIST_FAIL, '0, 1'b0, 32'h0, '1, "apb_held: BIST_FAIL after the reset", data);
+    held_access(1'b1, 1'b0, REG_RULE_CMD, '0, 1'b0, 32'h0, '1, "apb_held: RULE_CMD after the reset", data);
+    for (int w = 0; w < 4; w++)
+      held_access(1'b1, 1'b0, REG_RULE_WDATA0 + 16'(4 * w), '0, 1'b0, staging[w], '1,
+                  "apb_held: staging word after the reset", data);
+    held_access(1'b1, 1'b0, REG_RULE_RDATA, '0, 1'b0, 32'h0, '1, "apb_held: RULE_RDATA after the reset", data);
+    foreach (counters[c])
+      held_access(1'b1, 1'b0, counters[c], '0, 1'b0, 32'h0, '1, "apb_held: counter after the reset", data);
+    held_rule_read(TARGET_LEAF_LO, 8'h77, 2, 0, "apb_held: leaf low word 2 after the reset");
+    held_rule_read(TARGET_NODE, 8'h5E, 0, 1, "apb_held: node word 0 after the reset");
+    held_access(1'b1, 1'b0, REG_BIST_FAIL, '0, 1'b0, 32'h0, '1, "apb_held: BIST_FAIL last", data);
+  endtask
+
+  task automatic test_apb_held();
+    all_ready(100);
+    wait_core_ready();
+    apb_watch = 1'b1;
+    held_pairs();
+    held_status_and_rules();
+    held_mixed(80);
+    held_across_reset();
+    wait_core_ready();
+    held_after_reset();
+    apb_watch = 1'b0;
+    $display("apb_held: %0d accesses chained with PSEL high, %0d to %0d wait states each", held_chained,
+             held_waits_min, held_waits_max);
+    if (held_chained < 100) fail($sformatf("apb_held: only %0d chained accesses", held_chained));
+    check_counters("apb_held");
   endtask
 
   // RATES
