@@ -47,7 +47,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[allow]]
 what = "unread_input"
 names = ["apb_penable"]
-reason = "the APB slave takes an access on PSEL alone: the setup phase always comes a cycle before the access phase, and the handshake adds at least three wait states, so PENABLE carries nothing that the slave needs"
+reason = "every APB3 transfer starts with a setup phase (PSEL high, PENABLE low), also when PSEL stays high from the previous transfer, and APB holds address, direction and data stable until PREADY; the slave captures them in the first cycle of PSEL high once its previous handshake has ended, and holds PREADY low for at least three wait states, so PENABLE carries nothing that the slave needs; +test=apb_held drives transfers with PSEL held high"
 
 # CROSSINGS
 # The only crossings are the APB handshake between pclk and clk and the core
