@@ -87,6 +87,7 @@ set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
 set half_width [expr {round($mesh_width * $dbu / 2)}]
 set clear [expr {round(0.05 * $dbu)}]
+set min_step [expr {round(0.045 * $dbu)}]
 
 # M8 shapes and V8 cuts of both nets, vias by their extent
 set shapes [dict create VDD {} VSS {}]
@@ -152,11 +153,20 @@ foreach inst [$block getInsts] {
       if {[gap $low $high $box] < $clear} { set ok 0; break }
     }
     if {!$ok} { continue }
+    # A shape of the same net that the strap overlaps must leave no step
+    # shorter than the M8 minimum step in their outline.
     set exists 0
     foreach box [dict get $shapes $net_name] {
       if {[lindex $box 2] <= $x0 || [lindex $box 0] >= $x1} { continue }
       set g [gap $low $high $box]
       if {$g >= 0 && $g < $clear} { set ok 0; break }
+      if {$g < 0} {
+        foreach step [list [expr {abs([lindex $box 1] - $low)}] [expr {abs([lindex $box 3] - $high)}] \
+                        [expr {max(0, $x0 - [lindex $box 0])}] [expr {max(0, [lindex $box 2] - $x1)}]] {
+          if {$step > 0 && $step < $min_step} { set ok 0 }
+        }
+        if {!$ok} { break }
+      }
       if {[lindex $box 1] == $low && [lindex $box 3] == $high && [lindex $box 0] <= $x0 && [lindex $box 2] >= $x1} { set exists 1 }
     }
     if {!$ok || $exists} { continue }
