@@ -239,10 +239,13 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_THREADS := 4
 HANDOFF_SESSION = ODB_FILE=$(BUILD)/final/lorca_dfa.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_PORTS=$(HANDOFF_WORK)/ports.txt \
   HANDOFF_THREADS=$(HANDOFF_THREADS) $(OWN_SESSION) $(LAYOUT_TCL)
+# The parent trial compares the model with the sign-off of the same layout.
+HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/full
 HANDOFF_INPUTS = $(BUILD)/final/lorca_dfa.odb $(BUILD)/final/lorca_dfa.def $(BUILD)/final/lorca_dfa.gds \
-  scripts/floorplan_record.tcl flow/kit_views.tcl flow/handoff_views.tcl flow/handoff_check.tcl \
-  flow/handoff_sdc.tcl flow/handoff_model.tcl flow/views.tcl flow/rc.tcl constraints/func.sdc constraints/bist.sdc \
-  constraints/shift.sdc
+  $(BUILD)/place/scan_chains.txt $(HANDOFF_SIGNOFF)/report.json \
+  scripts/floorplan_record.tcl scripts/scan_description.tcl flow/kit_views.tcl flow/handoff_views.tcl flow/handoff_check.tcl \
+  flow/handoff_sdc.tcl flow/handoff_model.tcl flow/handoff_parent.tcl flow/handoff_parent_timing.tcl flow/views.tcl \
+  flow/rc.tcl constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
 
 handoff: final
 	@flow/stamp.sh $(STAMPS)/handoff $(HANDOFF_INPUTS) && echo "handoff: inputs unchanged" || \
@@ -262,18 +265,40 @@ do-handoff:
 	HANDOFF_LEF=$(HANDOFF)/lorca_dfa.lef $(HANDOFF_SESSION) flow/handoff_check.tcl > $(HANDOFF_WORK)/check.log 2>&1 || \
 	  { tail -20 $(HANDOFF_WORK)/check.log; exit 1; }
 	@grep "^LEF CHECK" $(HANDOFF_WORK)/check.log
-	@# The parent drives and loads the ports itself, so the model is written
-	@# from func.sdc without the block's assumed driving cells and loads.
-	sed '/^set_driving_cell \|^set_load /d' constraints/func.sdc > $(HANDOFF_WORK)/model.sdc
-	@for corner in $(HANDOFF_CORNERS); do \
-	  echo "handoff: model and parasitics at the $$corner corner"; \
-	  HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_WORK)/model.sdc $(HANDOFF_SESSION) flow/handoff_model.tcl \
-	    > $(HANDOFF_WORK)/model_$$corner.log 2>&1 || { tail $(HANDOFF_WORK)/model_$$corner.log; exit 1; }; \
-	  grep "^HANDOFF:\|WARNING" $(HANDOFF_WORK)/model_$$corner.log; \
+	@# The parent drives and loads the ports itself, so the models are written
+	@# from the mode's SDC without the block's assumed driving cells and loads.
+	@# The functional model holds scan_en and scan_mode constant, so the shift
+	@# mode has a model of its own for the parent's scan timing.
+	@for mode in func shift; do \
+	  sed '/^set_driving_cell \|^set_load /d' constraints/$$mode.sdc > $(HANDOFF_WORK)/model_$$mode.sdc; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "handoff: $$mode model and parasitics at the $$corner corner"; \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_WORK)/model_$$mode.sdc $(HANDOFF_SESSION) \
+	      flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$${mode}_$$corner.log 2>&1 || \
+	      { tail $(HANDOFF_WORK)/model_$${mode}_$$corner.log; exit 1; }; \
+	    grep "^HANDOFF:\|WARNING" $(HANDOFF_WORK)/model_$${mode}_$$corner.log; \
+	  done; \
 	done
 	RECORD_DEF=$(BUILD)/final/lorca_dfa.def openroad -exit -no_splash -no_init scripts/floorplan_record.tcl \
 	  > $(HANDOFF_WORK)/floorplan.log 2>&1 || { tail $(HANDOFF_WORK)/floorplan.log; exit 1; }
-	grep "^OUTLINE\|^MACRO\|^BIST\|^PINS\|^SUPPLY" $(HANDOFF_WORK)/floorplan.log > $(HANDOFF)/lorca_dfa_floorplan.txt
+	grep "^OUTLINE\|^MACRO\|^BIST \|^PINS\|^SUPPLY" $(HANDOFF_WORK)/floorplan.log > $(HANDOFF)/lorca_dfa_floorplan.txt
+	grep "^BIST_FAIL" $(HANDOFF_WORK)/floorplan.log > $(HANDOFF)/lorca_dfa_bist.txt
+	SCAN_CHAINS=$(BUILD)/place/scan_chains.txt SCAN_DESCRIPTION=$(HANDOFF)/lorca_dfa_scan.txt $(HANDOFF_SESSION) \
+	  scripts/scan_description.tcl > $(HANDOFF_WORK)/scan.log 2>&1 || { grep "FAIL" $(HANDOFF_WORK)/scan.log || tail $(HANDOFF_WORK)/scan.log; exit 1; }
+	@grep "^SCAN DESCRIPTION" $(HANDOFF_WORK)/scan.log
+	@# The parent trial: two blocks routed from their abstract in a parent of
+	@# their own, then timed through the model of each mode at SS and FF.
+	mkdir -p $(HANDOFF_WORK)/parent
+	HANDOFF_PARENT=$(HANDOFF_WORK)/parent $(HANDOFF_SESSION) flow/handoff_parent.tcl > $(HANDOFF_WORK)/parent.log 2>&1 || \
+	  { grep "^PARENT" $(HANDOFF_WORK)/parent.log | grep -v "routed$$" || tail $(HANDOFF_WORK)/parent.log; exit 1; }
+	@grep "^PARENT" $(HANDOFF_WORK)/parent.log | grep -v "routed$$"
+	@for mode in func shift; do for corner in slow fast; do \
+	  log=$(HANDOFF_WORK)/parent_timing_$${mode}_$$corner.log; \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_PARENT=$(HANDOFF_WORK)/parent HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) \
+	    HANDOFF_DEF=$(BUILD)/final/lorca_dfa.def $(HANDOFF_SESSION) flow/handoff_parent_timing.tcl > $$log 2>&1; status=$$?; \
+	  grep "^PARENT\|^  " $$log || tail $$log; \
+	  test $$status = 0 || exit 1; \
+	done; done
 	@# The kit's extraction rules hold one RC model, so the wires are the same
 	@# at every corner and one SPEF is handed over.
 	cp $(HANDOFF_WORK)/lorca_dfa_slow.spef $(HANDOFF)/lorca_dfa.spef
@@ -282,7 +307,12 @@ do-handoff:
 	flow/stamp.sh -w $(STAMPS)/handoff $(HANDOFF_INPUTS)
 
 # The abstract's check fails on a copy without the apb_psel pin and with VSS
-# moved to M8.
+# moved to M8. The scan description fails on a stitching list with flops 500
+# and 501 of chain 5 swapped, the BIST order on a DEF where the class and node
+# collars' fail flops trade names, and the parent trial on an abstract whose
+# apb_psel pin lies 10 um inside the block, on a slow model without the arcs
+# of s_axis_tkeep[7] and on a fast model that is a copy of the slow one.
+FAULT_PARENT = HANDOFF_DIR=$(BUILD)/fault/views HANDOFF_THREADS=$(HANDOFF_THREADS) $(OWN_SESSION) $(LAYOUT_TCL)
 handoff-fault: handoff
 	mkdir -p $(BUILD)/fault
 	awk '/^  PIN apb_psel$$/ {skip = 1} !skip {print} /^  END apb_psel$$/ {skip = 0}' $(HANDOFF)/lorca_dfa.lef | \
@@ -293,6 +323,39 @@ handoff-fault: handoff
 	@grep -q "^  FAIL  port apb_psel has no pin" $(BUILD)/fault/handoff_check.log
 	@grep -q "^  FAIL  supply pin VSS is on M8" $(BUILD)/fault/handoff_check.log
 	@echo "handoff-fault: the broken abstract fails the check, as it must"
+	awk '/^chain 5 / {chain = 1; count = 0; print; next} /^chain / {chain = 0} chain && /^  / && ++count == 500 {held = $$0; next} \
+	  {print} chain && count == 501 && held != "" {print held; held = ""}' $(BUILD)/place/scan_chains.txt > $(BUILD)/fault/scan_chains.txt
+	! SCAN_CHAINS=$(BUILD)/fault/scan_chains.txt SCAN_DESCRIPTION=$(BUILD)/fault/lorca_dfa_scan.txt $(HANDOFF_SESSION) \
+	  scripts/scan_description.tcl > $(BUILD)/fault/scan.log 2>&1
+	@grep "FAIL" $(BUILD)/fault/scan.log
+	@grep -q "^  FAIL  chain 5: flop 499 is " $(BUILD)/fault/scan.log
+	sed 's/u_class\.u_collar\.bist_fail/SWAPPED/g; s/u_node\.u_collar\.bist_fail/u_class.u_collar.bist_fail/g; s/SWAPPED/u_node.u_collar.bist_fail/g' \
+	  $(BUILD)/final/lorca_dfa.def > $(BUILD)/fault/lorca_dfa.def
+	! RECORD_DEF=$(BUILD)/fault/lorca_dfa.def openroad -exit -no_splash -no_init scripts/floorplan_record.tcl \
+	  > $(BUILD)/fault/floorplan.log 2>&1
+	@grep "^ERROR" $(BUILD)/fault/floorplan.log
+	@grep -q "^ERROR BIST_FAIL bit 0 comes from the collar of gen_lane\[0\].u_lane.u_node" $(BUILD)/fault/floorplan.log
+	rm -rf $(BUILD)/fault/views $(BUILD)/fault/parent $(BUILD)/fault/parent_timing
+	mkdir -p $(BUILD)/fault/views $(BUILD)/fault/parent $(BUILD)/fault/parent_timing
+	cp $(HANDOFF)/lorca_dfa.v $(BUILD)/fault/views/
+	awk '/^  PIN apb_psel$$/ {pin = 1} pin && /^ +RECT/ {$$3 -= 10; $$5 -= 10; pin = 0} {print}' $(HANDOFF)/lorca_dfa.lef \
+	  > $(BUILD)/fault/views/lorca_dfa.lef
+	! HANDOFF_PARENT=$(BUILD)/fault/parent $(FAULT_PARENT) flow/handoff_parent.tcl > $(BUILD)/fault/parent.log 2>&1
+	@grep "UNREACHED\|FAIL" $(BUILD)/fault/parent.log
+	@grep -q "^PARENT PIN u_dfa0/apb_psel (north): UNREACHED" $(BUILD)/fault/parent.log
+	awk '/^    pin\("s_axis_tkeep\[7\]"\)/ {pin = 1} pin && /^      timing\(\) \{/ {skip = 1} !skip {print} \
+	  skip && /^      \}$$/ {skip = 0} pin && /^    \}$$/ {pin = 0}' $(HANDOFF)/lorca_dfa_slow.lib > $(BUILD)/fault/views/lorca_dfa_slow.lib
+	cp $(HANDOFF)/lorca_dfa_slow.lib $(BUILD)/fault/views/lorca_dfa_fast.lib
+	cp $(HANDOFF_WORK)/parent/engine_row.odb $(BUILD)/fault/parent_timing/
+	@for corner in slow fast; do \
+	  ! HANDOFF_MODE=func HANDOFF_CORNER=$$corner HANDOFF_PARENT=$(BUILD)/fault/parent_timing HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) \
+	    HANDOFF_DEF=$(BUILD)/final/lorca_dfa.def $(FAULT_PARENT) flow/handoff_parent_timing.tcl \
+	    > $(BUILD)/fault/parent_timing_$$corner.log 2>&1 || exit 1; \
+	  grep "MISSING\|FAIL" $(BUILD)/fault/parent_timing_$$corner.log; \
+	done
+	@grep -q "^PARENT ARC MISSING: u_dfa0/s_axis_tkeep\[7\] has no max path" $(BUILD)/fault/parent_timing_slow.log
+	@grep -q "^PARENT TIMING FAIL: 0 arcs missing, [12] fast clock-to-output" $(BUILD)/fault/parent_timing_fast.log
+	@echo "handoff-fault: the broken chain list, BIST netlist, abstract and models fail their checks, as they must"
 
 # STAGE REPORTS: setup and hold of each mode at both corners, and the clock
 # arrivals at registers, port registers and macros at each corner

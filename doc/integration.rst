@@ -13,35 +13,48 @@ Views
 ``make handoff`` builds every view from the final database into
 ``build/handoff/`` and writes a manifest with the checksum of each file.
 
-===============================  =============================================
-File                             Content
-===============================  =============================================
-``lorca_dfa.gds``                the final layout merged with the kit's cells
-``lorca_dfa.lef``                abstract: outline, signal pins on M4 and M5,
-                                 supply pins on M9, every used layer blocked
-                                 over the whole block
-``lorca_dfa.v``                  final netlist without fill, decap and tap
-                                 cells
-``lorca_dfa_slow.lib``,          timing model at SS 0.63 V 100 C, TT 0.70 V
-``lorca_dfa_typical.lib``,       25 C and FF 0.77 V 0 C
+=================================  =============================================
+File                               Content
+=================================  =============================================
+``lorca_dfa.gds``                  the final layout merged with the kit's cells
+``lorca_dfa.lef``                  abstract: outline, signal pins on M4 and M5,
+                                   supply pins on M9, every used layer blocked
+                                   over the whole block
+``lorca_dfa.v``                    final netlist without fill, decap and tap
+                                   cells
+``lorca_dfa_slow.lib``,            timing model of functional mode at SS 0.63 V
+``lorca_dfa_typical.lib``,         100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
 ``lorca_dfa_fast.lib``
-``lorca_dfa.spef``               extracted wires of the final layout
-``lorca_dfa_func.sdc``,          constraints of each mode as the timer holds
-``lorca_dfa_bist.sdc``,          them after the clock tree, every value
-``lorca_dfa_shift.sdc``          resolved
-``lorca_dfa_floorplan.txt``      outline, macro places, BIST placement and pin
-                                 spans, read from the final DEF
-``manifest.txt``                 SHA-256 of every file above
-===============================  =============================================
+``lorca_dfa_shift_slow.lib``,      timing model of scan shift mode at the same
+``lorca_dfa_shift_typical.lib``,   corners
+``lorca_dfa_shift_fast.lib``
+``lorca_dfa.spef``                 extracted wires of the final layout
+``lorca_dfa_func.sdc``,            constraints of each mode as the timer holds
+``lorca_dfa_bist.sdc``,            them after the clock tree, every value
+``lorca_dfa_shift.sdc``            resolved
+``lorca_dfa_floorplan.txt``        outline, macro places, extents of the BIST
+                                   controller and of each collar, and pin spans,
+                                   read from the final DEF
+``lorca_dfa_scan.txt``             the 12 scan chains as traced in the final
+                                   netlist: ports, length, inversions and every
+                                   flop from ``scan_in`` to ``scan_out``
+``lorca_dfa_bist.txt``             the macro and its place for each bit of
+                                   ``BIST_FAIL``
+``manifest.txt``                   SHA-256 of every file above
+=================================  =============================================
 
 The abstract is read back in a fresh session with the kit's technology LEF,
 and every port of the design must appear as a pin with its direction and use,
 with the supplies on M9 alone (``make handoff-fault`` shows the check failing
 on a broken copy).
 
-The timing models are written from the functional mode's constraints with
-extracted wires, one corner a session. They carry no driving cell and no load,
-so the parent's own drivers and loads apply. They do include the block's OCV
+The timing models are written from each mode's constraints with extracted
+wires, one corner a session. The functional model holds ``scan_en`` and
+``scan_mode`` low, so it has no arc on either, and the parent times its scan
+enable and the chains at 200 MHz with the shift model instead. Neither model
+has an arc on ``apb_penable``, which no logic reads. The models carry no
+driving cell and no load, so the parent's own drivers and loads apply. They
+do include the block's OCV
 derates (5%, and 10% on the SRAM macros), so the parent must not derate the
 block's arcs again. The model writer leaves out the ``set_max_delay`` and
 the hold false paths between ``clk`` and ``pclk``, so arcs across the two
@@ -167,8 +180,34 @@ Scan mode holds ``scan_mode`` high. The 12 chains then shift on ``clk`` at
 ``clk`` through the test clock mux, the reset synchronizers are bypassed, and
 each SRAM's read data comes from its bypass register. The chains start and
 end at ``scan_in[i]`` and ``scan_out[i]`` on the north edge, each above the
-slice of the die that it covers. ATPG reads the chain order from the final
-netlist.
+slice of the die that it covers.
+
+ATPG takes the chains from ``lorca_dfa_scan.txt``. ``make handoff`` traces
+each chain in the final netlist from ``scan_in[i]`` through every SI pin, and
+through the buffers and inverters on the way, to ``scan_out[i]``, and fails if
+the trace differs from the list that stitching wrote in a flop or in the order,
+or if a scan flop lies on no chain. SDFH stores what SI gives it and drives
+only QN, so every flop inverts the shifted value once. Repair put inverters on
+some chains in pairs, so a chain with an odd number of flops delivers its
+input inverted. The chains in the final layout of commit ``ae8d029``
+(``make handoff``):
+
+=====  =====  ==========  =====================
+Chain  Flops  Inversions  ``scan_out[i]``
+=====  =====  ==========  =====================
+0      1057   1073        inverted
+1      1057   1063        inverted
+2      1058   1058        not inverted
+3      1057   1061        inverted
+4      1057   1059        inverted
+5      1058   1058        not inverted
+6      1057   1057        inverted
+7      1057   1059        inverted
+8      1058   1060        not inverted
+9      1057   1059        inverted
+10     1057   1057        inverted
+11     1058   1058        not inverted
+=====  =====  ==========  =====================
 
 BIST placement
 --------------
@@ -192,4 +231,156 @@ Collars of the match lists         32      (149.7, 92.9) to (186.4, 126.1)
 
 The counts are the cells that keep their RTL names after flat synthesis (the
 flops and the wrappers' kit cells). Lane 1's collars reach east into lane 2's
-channel.
+channel. The record also gives the extent of each collar alone.
+
+Bit *m* of ``BIST_FAIL`` registers the fail bit of one collar, four bits a
+lane from lane 0 (class, node, leaf low, leaf high) and then the two match-list
+macros, as the controller's ports give them. ``make handoff`` follows each bit
+back through the final netlist from the controller's ``fail_q`` register to
+the collar flop that feeds it, fails if that is another collar, and writes the
+macro of each bit to ``lorca_dfa_bist.txt``. The read path from ``fail_q`` to
+the register is taken from the RTL. In the final layout of commit ``ae8d029``
+(``make handoff``):
+
+===  ===================================  ===================  ================  ======
+Bit  Macro                                Cell                 Placed at (um)    Orient
+===  ===================================  ===================  ================  ======
+0    ``gen_lane[0].u_lane.u_class``       ``fakeram7_256x32``  (61.08, 86.45)    R0
+1    ``gen_lane[0].u_lane.u_node``        ``fakeram_256x64``   (23.00, 86.45)    MY
+2    ``gen_lane[0].u_lane.u_leaf_lo``     ``fakeram_256x128``  (23.00, 2.16)     MY
+3    ``gen_lane[0].u_lane.u_leaf_hi``     ``fakeram_256x128``  (52.72, 2.16)     R0
+4    ``gen_lane[1].u_lane.u_class``       ``fakeram7_256x32``  (107.52, 86.45)   R0
+5    ``gen_lane[1].u_lane.u_node``        ``fakeram_256x64``   (69.44, 86.45)    MY
+6    ``gen_lane[1].u_lane.u_leaf_lo``     ``fakeram_256x128``  (69.44, 2.16)     MY
+7    ``gen_lane[1].u_lane.u_leaf_hi``     ``fakeram_256x128``  (99.16, 2.16)     R0
+8    ``gen_lane[2].u_lane.u_class``       ``fakeram7_256x32``  (153.96, 86.45)   R0
+9    ``gen_lane[2].u_lane.u_node``        ``fakeram_256x64``   (115.88, 86.45)   MY
+10   ``gen_lane[2].u_lane.u_leaf_lo``     ``fakeram_256x128``  (115.88, 2.16)    MY
+11   ``gen_lane[2].u_lane.u_leaf_hi``     ``fakeram_256x128``  (145.60, 2.16)    R0
+12   ``u_match_engine.u_list_lo``         ``fakeram_256x64``   (162.32, 86.45)   MY
+13   ``u_match_engine.u_list_hi``         ``fakeram_256x64``   (162.32, 44.16)   MY
+===  ===================================  ===================  ================  ======
+
+Each macro is the wrapper's ``u_macro``, and its place is the lower-left
+corner of its outline.
+
+Parent trial
+------------
+
+``make handoff`` ends with a parent built from the views alone, as an
+integrator would build it: the kit's technology and cell LEFs, the abstract,
+the timing models, and the port declarations of the block's netlist as a
+black box. The trial writes the parent's netlist into
+``build/flow/handoff/parent/``. Two instances stand side by side at the same
+height, as in the engine row, with a parser stage to the west and a policy
+stage to the east, each a column of stand-in flops (``DFFHQNx1``), and a
+channel above the blocks for the stand-ins of the north pins:
+
+=========================  ================================================
+Item                       Value
+=========================  ================================================
+Die                        488.16 x 152.28 um, core inset 2.16 um
+Blocks                     at x = 25.92 and 254.88 um, 20.36 um apart
+North channel              10.80 um above the blocks
+Pins on each block         5 west, 6 east, 10 north (APB and scan), the two
+                           clocks and the M9 supply straps
+Parent grid                Pad straps 2.4 um wide every 21.6 um across the
+                           row, with V9 onto every M9 strap of the blocks,
+                           and M9 straps of its own in the stages and the gap
+=========================  ================================================
+
+The parser feeds both blocks and the policy stage takes the egress of both,
+so the wires to the far block run through the channel and the gap. The trial
+fails if a pin is left open, if a wire reaches a pin only across a block's
+obstructions, or if a supply strap of a block gets no via. In the final layout
+of commit ``ae8d029`` (``make handoff``):
+
+=============================  ===========================================
+Check                          Result
+=============================  ===========================================
+Signal pins reached            42 of 42, no wire across a block
+Clock pins                     ``clk`` and ``pclk`` reach both blocks
+Supply straps joined           35 of 35 on each block (18 VDD, 17 VSS)
+Router violations left         none
+=============================  ===========================================
+
+The abstract blocks every layer over the whole block, its own pins included,
+and the router still reached every pin at the die edge and placed the vias
+on the M9 straps. OpenROAD's own detailed router, run once outside the flow
+on an earlier version of this parent, also found access to every pin and left
+no violation.
+
+The parent is then timed through the model of each mode at SS and at FF, one
+corner a session, with ideal clocks at the block's periods and uncertainty and
+with the slew that the block's clock port had at sign-off. The trial fails if
+a trial pin has no setup and hold arc (an input) or no clock-to-output arc (an
+output) in the model of the mode, or if the fast model's clock-to-output is
+not at least a tenth below the slow one's. Each figure counts from the clock
+edge at the block's clock pin: for an input the latest arrival that setup
+allows or the earliest change that hold allows, for an output the
+clock-to-output. The sign-off figure is the same quantity, taken from the
+sign-off's slack on the port, the port's budget and the clock arrivals in the
+sign-off's reports. Times in ps, from ``make handoff`` on the final layout of
+commit ``ae8d029`` and its sign-off:
+
+======  ====  ======================  ================  ======  ==========  ==========
+Mode    PVT   Pin                     Figure            Parent  Sign-off    Difference
+======  ====  ======================  ================  ======  ==========  ==========
+func    SS    ``s_axis_tkeep[7]``     latest arrival    725.1   733.1       -8.0
+func    SS    ``s_axis_tkeep[7]``     earliest change   122.1   130.8 (e)   -8.7
+func    SS    ``m_result_data[0]``    clock-to-out max  501.2   513.3 (e)   -12.1
+func    SS    ``m_result_data[0]``    clock-to-out min  474.2   501.7       -27.5
+func    SS    ``apb_psel``            latest arrival    9623.1  9636.6      -13.5
+func    SS    ``apb_psel``            earliest change   24.9    24.2        +0.7
+func    FF    ``s_axis_tkeep[7]``     latest arrival    878.6   879.8       -1.2
+func    FF    ``s_axis_tkeep[7]``     earliest change   94.9    96.7 (e)    -1.8
+func    FF    ``m_result_data[0]``    clock-to-out max  262.1   269.6 (e)   -7.5
+func    FF    ``m_result_data[0]``    clock-to-out min  250.2   269.4       -19.2
+func    FF    ``apb_psel``            latest arrival    9808.4  9813.9      -5.4
+func    FF    ``apb_psel``            earliest change   29.5    30.0        -0.6
+shift   SS    ``scan_en``             latest arrival    4313.7  4334.4      -20.7
+shift   SS    ``scan_en``             earliest change   131.1   135.4       -4.3
+shift   SS    ``scan_in[0]``          latest arrival    4964.7  4970.0      -5.3
+shift   SS    ``scan_in[0]``          earliest change   97.2    100.9       -3.7
+shift   SS    ``scan_out[0]``         clock-to-out max  380.2   372.6       +7.6
+shift   SS    ``scan_out[0]``         clock-to-out min  367.9   383.2       -15.3
+shift   FF    ``scan_en``             latest arrival    4654.2  4659.3      -5.1
+shift   FF    ``scan_en``             earliest change   88.9    88.0        +0.9
+shift   FF    ``scan_in[0]``          latest arrival    4995.2  4995.6      -0.4
+shift   FF    ``scan_in[0]``          earliest change   83.3    82.4        +0.9
+shift   FF    ``scan_out[0]``         clock-to-out max  208.9   197.0       +11.9
+shift   FF    ``scan_out[0]``         clock-to-out min  199.9   211.8       -11.9
+======  ====  ======================  ================  ======  ==========  ==========
+
+The west and east pins are those of the instance beside their stand-ins
+(``u_dfa0`` west and north, ``u_dfa1`` east). No arc is missing, and the fast
+model's clock-to-output of ``m_result_data[0]`` is 262 ps against 501 ps in
+the slow one, so the fast model has the fast delays. The differences come
+from the boundary conditions, which the parent sets itself:
+
+- The stand-in flops drive the west and north pins with a slew of about
+  40 ps, against 15 ps from the sign-off's driving cell, which raises the
+  model's setup time by about 10 ps at SS.
+- The egress stand-in loads ``m_result_data[0]`` with about 1 fF against the
+  sign-off's 10 fF, which takes about 22 ps off the clock-to-output at SS.
+- The sign-off's reports hold no output path, so an output's sign-off figure
+  lacks the reconvergence credit between the launching register and the
+  budget's reference register. This narrows the sign-off's span between max
+  and min, and the ``scan_out[0]`` rows show its size.
+- Rows marked (e) take the early clock arrival at the reference register of
+  ``clk`` from its recorded nominal arrival under the early derate, since the
+  functional hold reports hold no input path of ``clk``.
+
+Hold figures agree within 9 ps, and the parent should keep a hold margin of
+its own at the block's pins.
+
+``make handoff-fault`` shows each check failing on a broken input: a
+stitching list with two flops of chain 5 swapped, a DEF in which the class and
+node collars' fail flops trade names, an abstract whose ``apb_psel`` pin lies
+10 um inside the block (the router then wires it across the block and the
+trial reports it unreached), a slow model without the arcs of
+``s_axis_tkeep[7]``, and a fast model that is a copy of the slow one.
+
+The trial compares the model with the sign-off of the same final DEF, so
+``make handoff`` needs ``make signoff`` first and fails when the sign-off
+judged another layout.

@@ -30,26 +30,28 @@ foreach macro [lsort -integer -index 0 [lsort -integer -index 1 $macros]] {
 }
 
 # BIST PLACEMENT
-# The controller, and the collars of each lane together, by the bounding box
-# of the cells that keep their RTL names after flat synthesis (the flops and
-# the kit cells of the wrappers).
+# The controller, the collars of each lane together and each collar alone, by
+# the bounding box of the cells that keep their RTL names after flat synthesis
+# (the flops and the kit cells of the wrappers).
 set groups [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {^u_mbist\.} $name]} {
-    set group controller
-  } elseif {[regexp {^(gen_lane\[[0-9]+\]|u_match_engine)\..*\.u_collar\.} $name -> owner]} {
-    set group "collars of $owner"
+    set names controller
+  } elseif {[regexp {^((gen_lane\[[0-9]+\]|u_match_engine)\..*)\.u_collar\.} $name -> wrapper owner]} {
+    set names [list "collars of $owner" "collar of $wrapper"]
   } else {
     continue
   }
   set box [$inst getBBox]
-  if {![dict exists $groups $group]} {
-    dict set groups $group [list 0 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach group $names {
+    if {![dict exists $groups $group]} {
+      dict set groups $group [list 0 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign [dict get $groups $group] count x0 y0 x1 y1
+    dict set groups $group [list [incr count] [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
   }
-  lassign [dict get $groups $group] count x0 y0 x1 y1
-  dict set groups $group [list [incr count] [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
 }
 if {![dict exists $groups controller]} {
   puts "ERROR no cell of the BIST controller found"
@@ -58,6 +60,64 @@ if {![dict exists $groups controller]} {
 dict for {group entry} $groups {
   lassign $entry count x0 y0 x1 y1
   puts "BIST $group: $count named cells in ([um $x0], [um $y0]) to ([um $x1], [um $y1])"
+}
+
+# BIST FAIL ORDER
+# Bit m of BIST_FAIL is the controller's fail_q[m], which registers the fail
+# bit of one collar: in each lane the class, node, leaf low and leaf high
+# macros, four bits a lane from lane 0, then the low and high match lists.
+# The order is traced back through the netlist from each fail_q flop to the
+# collar flop that feeds it, through buffers and inverters only, and must be
+# the one that the controller's ports give.
+set expected {}
+for {set lane 0} {[$block findInst "gen_lane\\\[$lane\\\].u_lane.u_class.u_macro"] ne "NULL"} {incr lane} {
+  foreach wrapper {u_class u_node u_leaf_lo u_leaf_hi} {
+    lappend expected "gen_lane\[$lane\].u_lane.$wrapper"
+  }
+}
+lappend expected u_match_engine.u_list_lo u_match_engine.u_list_hi
+set faults 0
+for {set bit 0} {$bit < [llength $expected]} {incr bit} {
+  set flop [$block findInst "u_mbist.fail_q\\\[$bit\\\]\$_DFF_P_"]
+  if {$flop eq "NULL"} {
+    puts "ERROR no register u_mbist.fail_q\[$bit\] in the netlist"
+    exit 1
+  }
+  set net [[$flop findITerm D] getNet]
+  set source ""
+  for {set hop 0} {$hop < 8 && $net ne "NULL"} {incr hop} {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $cell]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      set source [string map {\\ {}} [$inst getName]]
+      break
+    }
+  }
+  if {![regexp {^(.*)\.u_collar\.bist_fail\$} $source -> wrapper]} {
+    puts "ERROR BIST_FAIL bit $bit comes from [expr {$source eq "" ? "no register" : $source}], not from a collar's fail bit"
+    exit 1
+  }
+  if {$wrapper ne [lindex $expected $bit]} {
+    puts "ERROR BIST_FAIL bit $bit comes from the collar of $wrapper, the controller's ports give [lindex $expected $bit]"
+    incr faults
+  }
+  set macro [$block findInst [string map {[ \\[ ] \\]} $wrapper].u_macro]
+  set box [$macro getBBox]
+  puts "BIST_FAIL bit $bit: $wrapper.u_macro [[$macro getMaster] getName] at ([um [$box xMin]], [um [$box yMin]])\
+    [$macro getOrient], collar flop $source"
+}
+if {$faults} {
+  exit 1
+}
+if {[$block findInst "u_mbist.fail_q\\\[[llength $expected]\\\]\$_DFF_P_"] ne "NULL"} {
+  puts "ERROR u_mbist.fail_q has more bits than the [llength $expected] macros"
+  exit 1
 }
 
 # PINS BY EDGE
