@@ -151,6 +151,7 @@ module ctrl_regs #(
   logic         status_idle;
   logic [31:0]  status_value;
   logic [31:0]  rule_cmd_value;
+  logic [31:0]  counter_read [8];  // every value of the 3-bit index
   logic         write_ok;
 
   assign write_access = access_valid & access_write;
@@ -180,6 +181,14 @@ module ctrl_regs #(
     end
     if (new_read && (new_target == TARGET_CLASS) && (new_word != 2'd0)) begin
       rule_reject = 1'b1;
+    end
+  end
+
+  // An index of 7 reads zero, since a read past the last counter would leave the
+  // value open and the equivalence proof would then have to take it as a don't care.
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      counter_read[index] = (index < COUNTERS) ? counter[index] : '0;
     end
   end
 
@@ -228,7 +237,7 @@ module ctrl_regs #(
       ADDR_COUNTERS + 16'h10,
       ADDR_COUNTERS + 16'h14,
       ADDR_COUNTERS + 16'h18: begin
-        read_value = counter[access_addr[4:2]];
+        read_value = counter_read[access_addr[4:2]];
       end
       default: begin
         known = 1'b0;

@@ -25,6 +25,7 @@ module result_egress #(
   localparam int RW = 26;
   localparam int RESULT_DEPTH = 12;
   localparam int BODY_DEPTH = RESULT_DEPTH - 1;  // the head register is the first entry
+  localparam int POINTER_VALUES = 16;            // every value of the 4-bit pointers
 
   logic [LANES-1:0] lane_empty;
   logic [LANES-1:0] return_valid;
@@ -66,12 +67,23 @@ module result_egress #(
     logic          to_head;
     logic          push;
     logic          pop;
+    logic [RW-1:0] pop_data [POINTER_VALUES];
+    logic [2:0]    pop_slot [POINTER_VALUES];
 
     assign take = head_valid & m_result_ready[i];
     assign head_load = ~head_valid | take;
     assign to_head = middle_valid & head_load & (body_count == 4'd0);
     assign push = middle_valid & ~to_head;
     assign pop = head_load & (body_count != 4'd0);
+
+    // A pointer past the body reads zero, since a read past its end would leave the
+    // value open and the equivalence proof would then have to take it as a don't care.
+    always_comb begin
+      for (int entry = 0; entry < POINTER_VALUES; entry++) begin
+        pop_data[entry] = (entry < BODY_DEPTH) ? body_data[entry] : '0;
+        pop_slot[entry] = (entry < BODY_DEPTH) ? body_slot[entry] : '0;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
@@ -83,7 +95,7 @@ module result_egress #(
       end else begin
         if (pop) begin
           head_valid <= 1'b1;
-          head_data <= body_data[read_pointer];
+          head_data <= pop_data[read_pointer];
         end else if (to_head) begin
           head_valid <= 1'b1;
           head_data <= middle_data;
@@ -106,7 +118,7 @@ module result_egress #(
 
     always_ff @(posedge clk) begin
       if (pop) begin
-        head_slot <= body_slot[read_pointer];
+        head_slot <= pop_slot[read_pointer];
       end else if (to_head) begin
         head_slot <= middle_slot;
       end
