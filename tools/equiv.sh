@@ -50,21 +50,27 @@ done
 "$synth_exe" ref --top lorca_dfa -G "LANES=$lanes" $(printf -- '--lib %s ' "${libraries[@]}") \
   --remove-port scan_out --findings "$inputs/ref.findings" --threads "$threads" -o "$inputs/ref.v" "$@" \
   > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; echo "equiv: FAIL, no reference"; exit 1; }
-[ -f "$inputs/ref.v.boxes" ] || { echo "equiv: FAIL, no box list beside the reference"; exit 1; }
+for file in "$inputs/ref.v.boxes" "$inputs/ref.findings"; do
+  [ -f "$file" ] || { echo "equiv: FAIL, no $(basename "$file") beside the reference"; exit 1; }
+done
 
-# An x of the reference may take any value only where the findings show one.
-open_values=$(grep -cE '^(x|undriven|full_case|parallel_case) ' "$inputs/ref.findings" || true)
-golden_x=free
-if [ "$open_values" -gt 0 ]; then
-  golden_x=dont_care
-  echo "equiv: $open_values findings of open values in the reference, so golden_x is dont_care"
-  grep -E '^warning .*(can pass the end|undriven)' "$inputs/ref.findings" || true
+# OPEN VALUES
+# The job runs with golden_x free, so an open value of the reference, such as
+# a read past the end of an array, stops it here rather than after the budget.
+# The x constants (x Const) are the defaults of the case and if selects of
+# clocked blocks, and the proof holds the netlist to every value they could take.
+open_values=$(grep -E '^(x|z|undriven|full_case|parallel_case) |can pass the end' "$inputs/ref.findings" \
+  | grep -v '^x Const ' || true)
+if [ -n "$open_values" ]; then
+  echo "$open_values"
+  echo "equiv: FAIL, $(echo "$open_values" | wc -l) findings of open values in $inputs/ref.findings"
+  exit 1
 fi
 
 # JOB
 liberty=$(printf "'%s', " "${libraries[@]}")
-sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@THREADS@|$threads|" \
-  -e "s|@BUDGET@|$budget|" "$template" > "$work/job.yaml"
+sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|$threads|" -e "s|@BUDGET@|$budget|" \
+  "$template" > "$work/job.yaml"
 
 # PROOF
 # Only exit 0 is a pass. Exit 2 is no answer, which can hide a real fault.
