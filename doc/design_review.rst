@@ -176,6 +176,63 @@ Second review
        the head.
      - ``test=apb`` (match-list write behind a stalled match link)
 
+Closure review
+--------------
+
+The routed three-lane design was worked through again against the
+specification before release, as a block owner would, with these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The north strip (6.5 um) stood on top of the 126.3 um macro stack and
+       set the core's height, so 54% utilization gave a die of 1.521:1
+       against about 1.6:1.
+     - medium
+     - The north strip keeps only what the north pins need (3.3 um), the
+       APB, control and BIST units are sized into the west strip with their
+       pins above it, and the wider core goes to 17 um lane channels. The
+       die is 213.7 x 133.9 um (1.596:1).
+     - Floorplan check in ``make signoff``; floorplans judged at global
+       placement in ``runs/floorplan-wide.rst``
+   * - C2
+     - An APB master may start the next transfer's setup phase in the cycle
+       after PREADY with PSEL still high. The testbench always dropped PSEL
+       between transfers, so a slave that starts an access only on a rising
+       PSEL passed ten of the eleven runs.
+     - medium
+     - No change to the slave, which passes the new test. The allowance for
+       the unread ``apb_penable`` now gives its reason in APB terms.
+     - ``test=apb_held`` (chained writes and reads, STATUS, BIST_FAIL and
+       rule read-back in turn, errors, idle cycles, a core reset under a
+       held PSEL)
+   * - C3
+     - The equivalence proof took the reference's X as don't care, because
+       the control registers' counter read and the result FIFO body read
+       could index past their arrays. A netlist difference that shows only
+       there would not be found.
+     - medium
+     - Both reads go through a copy of the array padded with zeros to every
+       value of the index, so a read past the end gives zero. The proof runs
+       with X free and stops on any open value in the reference.
+     - ``make equiv`` in CI and the sign-off's equivalence check
+   * - C4
+     - Fed from 50 um supply bumps, the leaf macros of the middle lane
+       dropped 4.8% while the cells beside them dropped 1.4%. The M9 strap
+       over lane 1's high leaf had no bump above it, and only every eleventh
+       pair of M8 straps crossed the macros to feed it from its neighbours.
+     - high
+     - M8 straps cross the macros at every mesh place that leaves the other
+       net's via stacks and the M8 minimum step clear.
+     - ``make ir-bumps`` at 50 and 35 um (``runs/signoff-wide.rst``)
+
 Changes after review
 --------------------
 
@@ -196,8 +253,8 @@ Changes after review
    * - ``LANES`` set to 3 from trial synthesis: 14 macros, 3 bytes a cycle
        with 18 streams.
      - Three lanes came nearest 50,000 logic cells. Working the floorplan
-       through at three lanes shows the two-row macro stack setting the core
-       height, so 54% utilization gives 1.521:1 against 1.6:1; this stands
-       in the pending list (``floorplan-aspect``). Latency, loop and per-lane
+       through at three lanes showed the two-row macro stack setting the core
+       height, so 54% utilization gave 1.521:1 against 1.6:1 until the
+       north strip was thinned (C1). Latency, loop and per-lane
        rate do not depend on the lane count, and the testbench and the
        floorplan scripts take it from the design.

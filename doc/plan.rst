@@ -614,10 +614,10 @@ Floorplan
 
 The data flows west to east, and the lanes lie side by side along that axis.
 
-- Each lane owns a vertical channel about 13 um wide between two macro
-  columns whose pins face it. Every macro has its pins on its west edge in R0.
-  The west column (node above leaf low) is mirrored (MY), so its pins face
-  east into the channel, and the east column (class above leaf high) stays R0.
+- Each lane owns a vertical channel 17 um wide between two macro columns
+  whose pins face it. Every macro has its pins on its west edge in R0. The
+  west column (node above leaf low) is mirrored (MY), so its pins face east
+  into the channel, and the east column (class above leaf high) stays R0.
 - Leaves stand in the south row (84 um) and node and class macros in the north
   row (42 um). The node's and class's read pins then sit beside the leaves'
   address pins, which shortens TREE. The leaf read pins lie at the south end,
@@ -626,8 +626,12 @@ The data flows west to east, and the lanes lie side by side along that axis.
 - A west strip holds the ingress buffer, the dispatcher and the stream table.
   An east strip holds the result FIFOs, the match engine and the output
   registers, with both match-list macros at its north end facing it.
-- A north strip about 6 um tall holds the APB slave, the control registers,
-  the BIST controller and the scan port registers.
+- A north strip 3.3 um tall runs over the macro stack. It holds the pin
+  buffers, the clock roots and the ends of the scan chains. The APB slave, the
+  bridge, the control registers and the BIST controller are sized into the
+  west strip's share, and the APB and BIST pins stand over the west strip.
+  Placement puts these units at the north ends of the first two lane channels,
+  between the APB pins and the lanes that they write.
 - Buses that cross the die (beats, results, match requests, BIST commands,
   rule data) run on M5 to M7 over the macros and are registered in the lane
   channels.
@@ -636,6 +640,26 @@ Utilization is defined here as standard-cell area at the floorplan over the
 core area that macros do not cover. It starts at 54%, with width over height
 near 1.6. OpenROAD's own figure counts the macros, so the project's script
 reports this one.
+
+The sizes follow from the cell area at the floorplan (7,636.5 um2 with the
+flops counted as scan flops) and the macro area (12,991.4 um2):
+
+- The core area is 12,991.4 + 7,636.5 / 0.54 = 27,133 um2. With a 2.16 um
+  margin on every side and the die at 1.6:1, the core is 129.6 um tall (480
+  rows) and 209.4 um wide, and the die is 213.7 x 133.9 um (1.596:1, 28,623
+  um2).
+- The macro stack is 84 + 0.288 + 42 = 126.3 um, so 3.3 um remain for the
+  north strip.
+- A lane's own cells take 1,425 um2. A 13 um channel (1,642 um2 beside the
+  stack) would hold them at 87%, so they spilled into the strips, far from
+  their macros. A 17 um channel (2,147 um2) holds them at 66%, which is about
+  the placement density. A lane is then 2 x 16.72 + 17 = 50.44 um wide.
+- The strips share the remaining 58.1 um in the ratio of their cells (west
+  1,611 um2 with the control units, east 1,744 um2 beside the match-list
+  column): 22.68 um west and 35.41 um east.
+
+Four channel widths were judged at global placement before routing (13, 15,
+17 and 19 um). The record under ``runs/`` gives their slack and global routes.
 
 Sizing
 ------
@@ -654,10 +678,12 @@ Data-register resets removed             55,505          44,927
 Three lanes come nearest, by 2,386 cells in the first row and by 432 in the
 second, so ``LANES`` = 3. About a quarter of the cells are inverters behind the
 kit's flops, which have only an inverted output, because synthesis keeps every
-register's polarity for the equivalence proof. With three lanes the macro
-stack (leaf 84 um under node 42 um) still sets a core 132.8 um tall, so
-the outline at 54% comes out at 1.521:1 rather than 1.6:1 (see the placement
-record under ``runs/``).
+register's polarity for the equivalence proof.
+
+The size target, about 50,000 cells, is met by this choice of ``LANES``. The
+sign-off limits' ``cells`` figure (100,000) is a ceiling for the size check,
+set at twice the estimate because synthesis settings alone move the count by
+half, so it is not the target.
 
 Power
 -----

@@ -106,9 +106,6 @@ Mutants                           97% of 30 (29 caught), 100% of 20
 Against the first sign-off (layout of ``ce3a48b``), the ECO's smaller hold
 repair left 1,693 fewer cells and hold at FF fell from +12.1 to +6.4 ps.
 
-Third run, commit ae8d029
--------------------------
-
 Third run, commit ae8d029: SIGNOFF PASS
 ---------------------------------------
 
@@ -158,6 +155,46 @@ Mutants                           97% of 30 (29 caught), 100% of 20
 The layout picture ``runs/final-three-lanes.png`` is the final stage's
 drawing of this run (``build/flow/final/lorca_dfa.png``), and
 ``runs/signoff.csv`` is the sign-off command's record of this run.
+
+The three worst setup paths at SS and hold paths at FF of each mode, from
+the run's timing reports (``make worst-paths``):
+
+=====  ========  ==========  =====================  ================================================================  ==========  ===========  ==========
+Mode   Check     Slack (ps)  Start point            End point                                                         Path group  Start clock  End clock
+=====  ========  ==========  =====================  ================================================================  ==========  ===========  ==========
+func   setup SS  38.7        ``m_result_ready[1]``  ``u_result_egress.gen_lane[1].head_data[5]$_DFFE_PP_``            clk         clk, port    clk, flop
+func   setup SS  39.7        ``m_result_ready[1]``  ``u_result_egress.gen_lane[1].head_data[0]$_DFFE_PP_``            clk         clk, port    clk, flop
+func   setup SS  40.2        ``m_result_ready[1]``  ``u_result_egress.gen_lane[1].head_data[15]$_DFFE_PP_``           clk         clk, port    clk, flop
+func   hold FF   10.0        ``apb_paddr[9]``       ``u_apb_slave.req_addr[9]$_DFFE_PP_``                             pclk        pclk, port   pclk, flop
+func   hold FF   10.3        ``apb_paddr[12]``      ``u_apb_slave.req_addr[12]$_DFFE_PP_``                            pclk        pclk, port   pclk, flop
+func   hold FF   10.3        ``apb_paddr[11]``      ``u_apb_slave.req_addr[11]$_DFFE_PP_``                            pclk        pclk, port   pclk, flop
+bist   setup SS  38.7        ``m_result_ready[1]``  ``u_result_egress.gen_lane[1].head_data[5]$_DFFE_PP_``            clk         clk, port    clk, flop
+bist   setup SS  39.7        ``m_result_ready[1]``  ``u_result_egress.gen_lane[1].head_data[0]$_DFFE_PP_``            clk         clk, port    clk, flop
+bist   setup SS  40.2        ``m_result_ready[1]``  ``u_result_egress.gen_lane[1].head_data[15]$_DFFE_PP_``           clk         clk, port    clk, flop
+bist   hold FF   10.0        ``apb_paddr[9]``       ``u_apb_slave.req_addr[9]$_DFFE_PP_``                             pclk        pclk, port   pclk, flop
+bist   hold FF   10.3        ``apb_paddr[12]``      ``u_apb_slave.req_addr[12]$_DFFE_PP_``                            pclk        pclk, port   pclk, flop
+bist   hold FF   10.3        ``apb_paddr[11]``      ``u_apb_slave.req_addr[11]$_DFFE_PP_``                            pclk        pclk, port   pclk, flop
+shift  setup SS  1579.1      ``rst_n``              ``gen_lane[1].u_lane.read_word_q[23]$_DFF_P_``                    clk         clk, port    clk, flop
+shift  setup SS  1583.8      ``rst_n``              ``u_match_engine.rd_word[11]$_DFF_P_``                            clk         clk, port    clk, flop
+shift  setup SS  1592.3      ``scan_en``            ``gen_lane[2].u_lane.gen_slot[2].gen_entry[0].data[41]$_DFF_P_``  clk         clk, port    clk, flop
+shift  hold FF   6.8         ``apb_paddr[9]``       ``u_apb_slave.req_addr[9]$_DFFE_PP_``                             clk         clk, port    clk, flop
+shift  hold FF   7.1         ``apb_paddr[12]``      ``u_apb_slave.req_addr[12]$_DFFE_PP_``                            clk         clk, port    clk, flop
+shift  hold FF   7.1         ``apb_paddr[11]``      ``u_apb_slave.req_addr[11]$_DFFE_PP_``                            clk         clk, port    clk, flop
+=====  ========  ==========  =====================  ================================================================  ==========  ===========  ==========
+
+- Setup in func and bist is the input budget of ``m_result_ready``: its
+  500 ps input delay leaves about 360 ps for the ready decode, an OR2 that
+  drives 26 loads and the head-data mux of the lane's result FIFO.
+- Hold in func and bist is the APB input budget: ``apb_paddr`` to the slave's
+  address register has about 40 ps of data path against a capture clock 11.5
+  ps late and the 10 ps hold uncertainty.
+- In shift, setup is the half-period budget of ``rst_n`` and ``scan_en``
+  through the reset decode and the ``scan_en`` buffer tree (about 780 ps of
+  2.5 ns), and hold is the same APB input paths, now clocked from ``clk``
+  through the APB clock mux, 14.7 ps late.
+
+The func and bist reports hold the same paths, because the bist constraints
+differ only in the BIST select, which none of these paths passes.
 
 The one surviving mutant inverts the test enable of a scan bypass clock gate.
 Its enable is ``scan_mode | core_reset``, so with ``scan_mode`` high the gate
