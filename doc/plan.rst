@@ -626,8 +626,10 @@ The data flows west to east, and the lanes lie side by side along that axis.
 - A west strip holds the ingress buffer, the dispatcher and the stream table.
   An east strip holds the result FIFOs, the match engine and the output
   registers, with both match-list macros at its north end facing it.
-- A north strip 3.3 um tall runs over the macro stack. It holds the pin
-  buffers, the clock roots and the ends of the scan chains. The APB slave, the
+- A north strip 3.3 um tall runs over the macro stack. Over the stack it is
+  the only place where M2 and M4 run east to west, so a soft placement
+  blockage keeps it for the pin and clock buffers, and logic stays out. The
+  APB slave, the
   bridge, the control registers and the BIST controller are sized into the
   west strip's share, and the APB and BIST pins stand over the west strip.
   Placement puts these units at the north ends of the first two lane channels,
@@ -693,8 +695,11 @@ Rails on M1 and M2 reach an M8/M9 mesh through via stacks. The M9 straps
 has a strap of each net across it, and they are the block's supply pins. The
 M8 straps (0.096 um) run east to west midway between the rails, VDD and VSS
 in turn, and join the M9 straps of their net at every crossing. Over the
-macros only every eleventh pair of M8 straps remains, so that the stacks
-from the M9 straps down to the macros' M4 straps (six cuts) stay clear. There
-are no power straps on M5 to M7. Signals stay on M2 to M7. The static IR
+macros, stacks of six cuts run from the M9 straps down to the macros' M4
+straps, and an M8 strap crosses a macro at every place of the mesh that
+leaves the other net's stacks clear and makes no step under the M8 minimum
+step with its own net's stacks (about a third of the places). These carry
+the current of an M9 strap that no bump covers from the straps beside it.
+There are no power straps on M5 to M7. Signals stay on M2 to M7. The static IR
 budget is 3% of the supply per rail, with 3 mW for each active leaf macro and
 1.5 mW for every other macro, judged with the M9 pins held at the supply.

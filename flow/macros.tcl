@@ -50,3 +50,17 @@ foreach inst [$block getInsts] {
   incr placed
 }
 puts "MACROS: $placed placed"
+
+# NORTH STRIP
+# Over the macro stack the strip is the only place where M2 and M4 run east
+# to west, and cells placed there tie those tracks up with nets that cross
+# the die. Placement keeps it for the pin and clock buffers alone.
+set dbu [$block getDbUnitsPerMicron]
+set strip_x0 [expr {round(($core_llx + $west_width) * $dbu)}]
+set strip_x1 [expr {round(($core_llx + $west_width + $lanes * $lane_width + $leaf_width) * $dbu)}]
+set strip_y0 [expr {round($stack_top * $dbu)}]
+set strip_y1 [expr {round($core_ury * $dbu)}]
+set blockage [odb::dbBlockage_create $block $strip_x0 $strip_y0 $strip_x1 $strip_y1]
+$blockage setSoft
+puts [format "MACROS: north strip over the stack kept for buffers, %.2f to %.2f um" \
+  [expr {$strip_x0 / double($dbu)}] [expr {$strip_x1 / double($dbu)}]]
