@@ -232,12 +232,14 @@ foreach pin $trial_pins {
 # One pin of each interface, each of them on the side where its stand-in
 # lies beside it: an input gives the latest (max) or earliest (min) arrival
 # that the model allows, an output its clock-to-output, after the clock edge
-# at the block's clock pin.
+# at the block's clock pin. The sign-off records each endpoint's worst path
+# alone, so where it holds no path of the first pin at one delay, the next
+# pin of the list stands in.
 set interface [dict get {
   func {
     west  u_dfa0 s_axis_tkeep[7]  clk
     east  u_dfa1 m_result_data[0] clk
-    north u_dfa0 apb_psel         pclk
+    north u_dfa0 {apb_psel apb_paddr[0]} pclk
   }
   shift {
     north u_dfa0 scan_en          clk
@@ -246,9 +248,16 @@ set interface [dict get {
   }
 } $mode]
 set rows {}
-foreach {edge block pin clock} $interface {
-  set direction [get_property [get_pins $block/$pin] direction]
+foreach {edge block candidates clock} $interface {
   foreach delay {max min} {
+    set pin [lindex $candidates end]
+    foreach candidate $candidates {
+      if {[dict exists $slacks [list $candidate $delay]]} {
+        set pin $candidate
+        break
+      }
+    }
+    set direction [get_property [get_pins $block/$pin] direction]
     set check [model_report $block/$pin $delay]
     if {$check eq ""} {
       continue
