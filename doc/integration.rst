@@ -66,13 +66,12 @@ abstract views, which are typical only, so it is an estimate.
 Outline and pins
 ----------------
 
-The die is 208.60 x 137.16 um and the core 204.28 x 132.84 um, inset
-2.16 um on every side (floorplan record of the final layout of commit
-``ae8d029``, written by ``make handoff``). The macros stand in two rows: the
+The die is 213.73 x 133.92 um (1.596:1) and the core 209.41 x 129.60 um,
+inset 2.16 um on every side (floorplan record of the final layout of commit
+``1539661``, written by ``make handoff``). The macros stand in two rows: the
 six leaf macros (``fakeram_256x128``, 16.72 x 84 um) along the south edge of
-the core, and
-the node, class and low match-list macros (42 um tall) above them, with the
-high match-list macro below the low one in the east strip. Each lane's west
+the core, and the node, class and low match-list macros (42 um tall) above
+them, with the high match-list macro below the low one in the east strip. Each lane's west
 column is mirrored (MY) and its east column is not, so that both face the
 lane's channel.
 
@@ -84,14 +83,16 @@ on the die edge and face their neighbours in the engine row:
 ==========================  ======  =====  =========================================
 Interface                   Edge    Layer  Span along the edge (um)
 ==========================  ======  =====  =========================================
-``s_axis_*`` (94 pins)      west    M4     16.0 to 121.2, spread evenly
+``s_axis_*`` (94 pins)      west    M4     15.7 to 118.2, spread evenly
 ``m_result_*`` (84)         east    M4     3.4 to 42.9, lane by lane from the south
 ``m_match_*`` (145)         east    M4     45.5 to 127.2, beside the match lists
-``apb_*`` (85)              north   M5     86.1 to 123.3
-``clk``, ``pclk``, resets   north   M5     106.4 to 107.6
-``bist_*`` (3)              north   M5     108.7 to 109.5
-``scan_*`` (26)             north   M5     10.4 to 198.2, each chain's pair above
-                                           its slice of the die
+``pclk``, ``presetn``       north   M5     2.4 to 2.7, over the west strip
+``apb_*`` (85)              north   M5     3.1 to 35.4, over the west strip
+``bist_*`` (3)              north   M5     35.8 to 36.5
+``clk``, ``rst_n``          north   M5     106.0 to 106.4, in the middle
+``scan_*`` (26)             north   M5     36.9 to 203.2, each chain's pair above
+                                           its slice of the die, ``scan_en``
+                                           and ``scan_mode`` in the middle
 ==========================  ======  =====  =========================================
 
 The south edge has no pins, so the block can abut a neighbour there.
@@ -100,17 +101,33 @@ Supply
 ------
 
 VDD and VSS are pins on every M9 strap, 1.2 um wide and running the whole
-height of the core, 18 of VDD and 17 of VSS. M8 straps across the core join
-the straps of each net into a mesh. The sign-off's IR analysis holds every M9
-pin at the supply, so the block's figure assumes that the parent's grid
-contacts every strap along its length. The drop in the parent's grid adds to
-it, within the 3% budget of each rail.
+height of the core, 17 of VDD and 16 of VSS. M8 straps join the straps of
+each net into a mesh, across the core and across the macros. The 3% static
+drop budget of each rail is shared: the block takes 2% and leaves 1% to the
+parent's grid and bumps.
 
-Fed from a sparse bump array instead (one 16 um bump of each rail every
-50 um, ``make ir-bumps``), the drop exceeds the budget at the middle lane's
-leaf macros, which sit 20 um from the nearest bump row (see the clean rebuild
-record under ``runs/``). The parent must contact the straps more densely than
-that, or the grid over the leaf macros must be strengthened first.
+The sign-off's IR analysis holds every M9 pin at the supply, which is the
+block's own drop: 1.15% on VDD (8.1 mV, at a control register at the top of
+lane 2's channel) and 1.33% on VSS (9.3 mV, at a match-queue flop by the
+east edge), in the clean ``make signoff`` of commit ``1539661``.
+
+Fed instead from an array of 16 um bumps, each rail's bumps a pitch apart
+both ways and each bump contacting every strap of its rail beneath it
+(``make ir-bumps BUMP_PITCH=...`` on the same layout):
+
+===========  ====================================  ====================================
+Bump pitch   VDD                                   VSS
+===========  ====================================  ====================================
+50 um        2.59% (18.1 mV), match-list low       2.75% (19.2 mV), match-queue flop
+             macro                                 by the east edge
+35 um        1.45% (10.1 mV), control register     1.92% (13.4 mV), lane 1 class macro
+===========  ====================================  ====================================
+
+The parent must therefore feed each rail from bumps at 35 um or closer (or
+from a grid that contacts every M9 strap at least as densely), so that the
+block stays within its 2% share. At 50 um the block alone takes 2.75% of the
+budget. These figures rest on the macros' assumed currents (3 mW for an
+active leaf macro, 1.5 mW for the others) and are estimates.
 
 Clocks, resets and port timing
 ------------------------------
@@ -145,7 +162,7 @@ Latency and throughput
 ----------------------
 
 The testbench measures these at the ports, in the sign-off's bench run of
-the clean rebuild of commit ``ae8d029``:
+the clean rebuild of commit ``1539661``:
 
 =====================================  ===========================================
 Figure                                 Value
@@ -189,22 +206,22 @@ the trace differs from the list that stitching wrote in a flop or in the order,
 or if a scan flop lies on no chain. SDFH stores what SI gives it and drives
 only QN, so every flop inverts the shifted value once. Repair put inverters on
 some chains in pairs, so a chain with an odd number of flops delivers its
-input inverted. The chains in the final layout of commit ``ae8d029``
+input inverted. The chains in the final layout of commit ``1539661``
 (``make handoff``):
 
 =====  =====  ==========  =====================
 Chain  Flops  Inversions  ``scan_out[i]``
 =====  =====  ==========  =====================
-0      1057   1073        inverted
-1      1057   1063        inverted
+0      1057   1059        inverted
+1      1057   1057        inverted
 2      1058   1058        not inverted
-3      1057   1061        inverted
-4      1057   1059        inverted
+3      1057   1063        inverted
+4      1057   1057        inverted
 5      1058   1058        not inverted
-6      1057   1057        inverted
-7      1057   1059        inverted
-8      1058   1060        not inverted
-9      1057   1059        inverted
+6      1057   1059        inverted
+7      1057   1057        inverted
+8      1058   1058        not inverted
+9      1057   1057        inverted
 10     1057   1057        inverted
 11     1058   1058        not inverted
 =====  =====  ==========  =====================
@@ -214,24 +231,25 @@ BIST placement
 
 ``mbist_ctrl`` broadcasts the march commands, and each macro's wrapper holds
 its own collar, which compares the read word and keeps the fail bit. The
-placer put the controller's registers along the north row of macros and each
-lane's collar registers in that lane's channel at the height of the north
-row, where the commands arrive. The floorplan record gives their extent in the
-final layout of commit ``ae8d029``:
+placer put the controller's registers in the north halves of lanes 1 and 2's
+channels and each lane's collar registers in or beside that lane's channel at
+the height of the north row, where the commands arrive. The floorplan record
+gives their extent in the final layout of commit ``1539661``:
 
 =================================  ======  ====================================
 Cells                              Count   Extent (um)
 =================================  ======  ====================================
-Controller (``mbist_ctrl``)         63      (49.3, 88.0) to (135.2, 131.2)
-Collars of lane 0                  64      (41.1, 91.3) to (59.7, 106.9)
-Collars of lane 1                  64      (88.7, 77.5) to (136.7, 101.5)
-Collars of lane 2                  64      (133.8, 91.0) to (152.0, 111.2)
-Collars of the match lists         32      (149.7, 92.9) to (186.4, 126.1)
+Controller (``mbist_ctrl``)         63      (111.0, 86.9) to (164.1, 123.7)
+Collars of lane 0                  64      (46.2, 87.2) to (115.7, 120.7)
+Collars of lane 1                  64      (93.7, 88.0) to (116.2, 112.6)
+Collars of lane 2                  64      (143.7, 68.3) to (161.5, 98.0)
+Collars of the match lists         32      (162.4, 84.8) to (198.7, 90.7)
 =================================  ======  ====================================
 
 The counts are the cells that keep their RTL names after flat synthesis (the
-flops and the wrappers' kit cells). Lane 1's collars reach east into lane 2's
-channel. The record also gives the extent of each collar alone.
+flops and the wrappers' kit cells). The class and node collars of lane 0
+reach east into lane 1's channel. The record also gives the extent of each
+collar alone.
 
 Bit *m* of ``BIST_FAIL`` registers the fail bit of one collar, four bits a
 lane from lane 0 (class, node, leaf low, leaf high) and then the two match-list
@@ -239,26 +257,26 @@ macros, as the controller's ports give them. ``make handoff`` follows each bit
 back through the final netlist from the controller's ``fail_q`` register to
 the collar flop that feeds it, fails if that is another collar, and writes the
 macro of each bit to ``lorca_dfa_bist.txt``. The read path from ``fail_q`` to
-the register is taken from the RTL. In the final layout of commit ``ae8d029``
+the register is taken from the RTL. In the final layout of commit ``1539661``
 (``make handoff``):
 
 ===  ===================================  ===================  ================  ======
 Bit  Macro                                Cell                 Placed at (um)    Orient
 ===  ===================================  ===================  ================  ======
-0    ``gen_lane[0].u_lane.u_class``       ``fakeram7_256x32``  (61.08, 86.45)    R0
-1    ``gen_lane[0].u_lane.u_node``        ``fakeram_256x64``   (23.00, 86.45)    MY
-2    ``gen_lane[0].u_lane.u_leaf_lo``     ``fakeram_256x128``  (23.00, 2.16)     MY
-3    ``gen_lane[0].u_lane.u_leaf_hi``     ``fakeram_256x128``  (52.72, 2.16)     R0
-4    ``gen_lane[1].u_lane.u_class``       ``fakeram7_256x32``  (107.52, 86.45)   R0
-5    ``gen_lane[1].u_lane.u_node``        ``fakeram_256x64``   (69.44, 86.45)    MY
-6    ``gen_lane[1].u_lane.u_leaf_lo``     ``fakeram_256x128``  (69.44, 2.16)     MY
-7    ``gen_lane[1].u_lane.u_leaf_hi``     ``fakeram_256x128``  (99.16, 2.16)     R0
-8    ``gen_lane[2].u_lane.u_class``       ``fakeram7_256x32``  (153.96, 86.45)   R0
-9    ``gen_lane[2].u_lane.u_node``        ``fakeram_256x64``   (115.88, 86.45)   MY
-10   ``gen_lane[2].u_lane.u_leaf_lo``     ``fakeram_256x128``  (115.88, 2.16)    MY
-11   ``gen_lane[2].u_lane.u_leaf_hi``     ``fakeram_256x128``  (145.60, 2.16)    R0
-12   ``u_match_engine.u_list_lo``         ``fakeram_256x64``   (162.32, 86.45)   MY
-13   ``u_match_engine.u_list_hi``         ``fakeram_256x64``   (162.32, 44.16)   MY
+0    ``gen_lane[0].u_lane.u_class``       ``fakeram7_256x32``  (66.97, 86.45)    R0
+1    ``gen_lane[0].u_lane.u_node``        ``fakeram_256x64``   (24.89, 86.45)    MY
+2    ``gen_lane[0].u_lane.u_leaf_lo``     ``fakeram_256x128``  (24.89, 2.16)     MY
+3    ``gen_lane[0].u_lane.u_leaf_hi``     ``fakeram_256x128``  (58.61, 2.16)     R0
+4    ``gen_lane[1].u_lane.u_class``       ``fakeram7_256x32``  (117.41, 86.45)   R0
+5    ``gen_lane[1].u_lane.u_node``        ``fakeram_256x64``   (75.33, 86.45)    MY
+6    ``gen_lane[1].u_lane.u_leaf_lo``     ``fakeram_256x128``  (75.33, 2.16)     MY
+7    ``gen_lane[1].u_lane.u_leaf_hi``     ``fakeram_256x128``  (109.05, 2.16)    R0
+8    ``gen_lane[2].u_lane.u_class``       ``fakeram7_256x32``  (167.85, 86.45)   R0
+9    ``gen_lane[2].u_lane.u_node``        ``fakeram_256x64``   (125.77, 86.45)   MY
+10   ``gen_lane[2].u_lane.u_leaf_lo``     ``fakeram_256x128``  (125.77, 2.16)    MY
+11   ``gen_lane[2].u_lane.u_leaf_hi``     ``fakeram_256x128``  (159.49, 2.16)    R0
+12   ``u_match_engine.u_list_lo``         ``fakeram_256x64``   (176.21, 86.45)   MY
+13   ``u_match_engine.u_list_hi``         ``fakeram_256x64``   (176.21, 44.16)   MY
 ===  ===================================  ===================  ================  ======
 
 Each macro is the wrapper's ``u_macro``, and its place is the lower-left
@@ -279,8 +297,8 @@ channel above the blocks for the stand-ins of the north pins:
 =========================  ================================================
 Item                       Value
 =========================  ================================================
-Die                        488.16 x 152.28 um, core inset 2.16 um
-Blocks                     at x = 25.92 and 254.88 um, 20.36 um apart
+Die                        501.12 x 149.04 um, core inset 2.16 um
+Blocks                     at x = 25.92 and 263.52 um, 23.87 um apart
 North channel              10.80 um above the blocks
 Pins on each block         5 west, 6 east, 10 north (APB and scan), the two
                            clocks and the M9 supply straps
@@ -293,14 +311,14 @@ The parser feeds both blocks and the policy stage takes the egress of both,
 so the wires to the far block run through the channel and the gap. The trial
 fails if a pin is left open, if a wire reaches a pin only across a block's
 obstructions, or if a supply strap of a block gets no via. In the final layout
-of commit ``ae8d029`` (``make handoff``):
+of commit ``1539661`` (``make handoff``):
 
 =============================  ===========================================
 Check                          Result
 =============================  ===========================================
 Signal pins reached            42 of 42, no wire across a block
 Clock pins                     ``clk`` and ``pclk`` reach both blocks
-Supply straps joined           35 of 35 on each block (18 VDD, 17 VSS)
+Supply straps joined           33 of 33 on each block (17 VDD, 16 VSS)
 Router violations left         none
 =============================  ===========================================
 
@@ -320,49 +338,53 @@ edge at the block's clock pin: for an input the latest arrival that setup
 allows or the earliest change that hold allows, for an output the
 clock-to-output. The sign-off figure is the same quantity, taken from the
 sign-off's slack on the port, the port's budget and the clock arrivals in the
-sign-off's reports. Times in ps, from ``make handoff`` on the final layout of
-commit ``ae8d029`` and its sign-off:
+sign-off's reports. The sign-off records the worst path of each endpoint
+alone, and it holds no hold path of ``apb_psel``, so ``apb_paddr[0]`` gives
+the north interface's earliest change. Times in ps, from ``make handoff`` on
+the final layout of commit ``1539661`` and its sign-off:
 
 ======  ====  ======================  ================  ======  ==========  ==========
 Mode    PVT   Pin                     Figure            Parent  Sign-off    Difference
 ======  ====  ======================  ================  ======  ==========  ==========
-func    SS    ``s_axis_tkeep[7]``     latest arrival    725.1   733.1       -8.0
-func    SS    ``s_axis_tkeep[7]``     earliest change   122.1   130.8 (e)   -8.7
-func    SS    ``m_result_data[0]``    clock-to-out max  501.2   513.3 (e)   -12.1
-func    SS    ``m_result_data[0]``    clock-to-out min  474.2   501.7       -27.5
-func    SS    ``apb_psel``            latest arrival    9623.1  9636.6      -13.5
-func    SS    ``apb_psel``            earliest change   24.9    24.2        +0.7
-func    FF    ``s_axis_tkeep[7]``     latest arrival    878.6   879.8       -1.2
-func    FF    ``s_axis_tkeep[7]``     earliest change   94.9    96.7 (e)    -1.8
-func    FF    ``m_result_data[0]``    clock-to-out max  262.1   269.6 (e)   -7.5
-func    FF    ``m_result_data[0]``    clock-to-out min  250.2   269.4       -19.2
-func    FF    ``apb_psel``            latest arrival    9808.4  9813.9      -5.4
-func    FF    ``apb_psel``            earliest change   29.5    30.0        -0.6
-shift   SS    ``scan_en``             latest arrival    4313.7  4334.4      -20.7
-shift   SS    ``scan_en``             earliest change   131.1   135.4       -4.3
-shift   SS    ``scan_in[0]``          latest arrival    4964.7  4970.0      -5.3
-shift   SS    ``scan_in[0]``          earliest change   97.2    100.9       -3.7
-shift   SS    ``scan_out[0]``         clock-to-out max  380.2   372.6       +7.6
-shift   SS    ``scan_out[0]``         clock-to-out min  367.9   383.2       -15.3
-shift   FF    ``scan_en``             latest arrival    4654.2  4659.3      -5.1
-shift   FF    ``scan_en``             earliest change   88.9    88.0        +0.9
-shift   FF    ``scan_in[0]``          latest arrival    4995.2  4995.6      -0.4
-shift   FF    ``scan_in[0]``          earliest change   83.3    82.4        +0.9
-shift   FF    ``scan_out[0]``         clock-to-out max  208.9   197.0       +11.9
-shift   FF    ``scan_out[0]``         clock-to-out min  199.9   211.8       -11.9
+func    SS    ``s_axis_tkeep[7]``     latest arrival    735.4   737.2       -1.8
+func    SS    ``s_axis_tkeep[7]``     earliest change   93.1    103.8 (e)   -10.7
+func    SS    ``m_result_data[0]``    clock-to-out max  397.4   415.6 (e)   -18.2
+func    SS    ``m_result_data[0]``    clock-to-out min  366.5   403.0       -36.5
+func    SS    ``apb_psel``            latest arrival    9597.0  9602.6      -5.6
+func    SS    ``apb_paddr[0]``        earliest change   92.5    103.3       -10.8
+func    FF    ``s_axis_tkeep[7]``     latest arrival    872.9   868.4       +4.5
+func    FF    ``s_axis_tkeep[7]``     earliest change   81.5    86.6 (e)    -5.1
+func    FF    ``m_result_data[0]``    clock-to-out max  209.9   214.9 (e)   -5.0
+func    FF    ``m_result_data[0]``    clock-to-out min  199.6   219.5       -20.0
+func    FF    ``apb_psel``            latest arrival    9812.3  9811.1      +1.2
+func    FF    ``apb_paddr[0]``        earliest change   70.1    75.1        -5.0
+shift   SS    ``scan_en``             latest arrival    4332.3  4348.0      -15.7
+shift   SS    ``scan_en``             earliest change   135.4   142.2       -6.9
+shift   SS    ``scan_in[0]``          latest arrival    4973.3  4984.1      -10.8
+shift   SS    ``scan_in[0]``          earliest change   99.1    109.5       -10.4
+shift   SS    ``scan_out[0]``         clock-to-out max  413.4   406.8       +6.6
+shift   SS    ``scan_out[0]``         clock-to-out min  396.8   415.0       -18.2
+shift   FF    ``scan_en``             latest arrival    4650.1  4655.8      -5.7
+shift   FF    ``scan_en``             earliest change   86.1    88.4        -2.3
+shift   FF    ``scan_in[0]``          latest arrival    4998.1  5002.4      -4.3
+shift   FF    ``scan_in[0]``          earliest change   86.4    89.8        -3.4
+shift   FF    ``scan_out[0]``         clock-to-out max  222.6   216.1       +6.5
+shift   FF    ``scan_out[0]``         clock-to-out min  213.0   224.6       -11.6
 ======  ====  ======================  ================  ======  ==========  ==========
 
 The west and east pins are those of the instance beside their stand-ins
 (``u_dfa0`` west and north, ``u_dfa1`` east). No arc is missing, and the fast
-model's clock-to-output of ``m_result_data[0]`` is 262 ps against 501 ps in
+model's clock-to-output of ``m_result_data[0]`` is 210 ps against 397 ps in
 the slow one, so the fast model has the fast delays. The differences come
 from the boundary conditions, which the parent sets itself:
 
 - The stand-in flops drive the west and north pins with a slew of about
   40 ps, against 15 ps from the sign-off's driving cell, which raises the
-  model's setup time by about 10 ps at SS.
+  model's setup time (by about 10 ps at SS on the layout of commit
+  ``ae8d029``).
 - The egress stand-in loads ``m_result_data[0]`` with about 1 fF against the
-  sign-off's 10 fF, which takes about 22 ps off the clock-to-output at SS.
+  sign-off's 10 fF, which shortens the clock-to-output (by about 22 ps at
+  SS on the layout of commit ``ae8d029``, where it was measured).
 - The sign-off's reports hold no output path, so an output's sign-off figure
   lacks the reconvergence credit between the launching register and the
   budget's reference register. This narrows the sign-off's span between max
@@ -371,7 +393,7 @@ from the boundary conditions, which the parent sets itself:
   ``clk`` from its recorded nominal arrival under the early derate, since the
   functional hold reports hold no input path of ``clk``.
 
-Hold figures agree within 9 ps, and the parent should keep a hold margin of
+Hold figures agree within 11 ps, and the parent should keep a hold margin of
 its own at the block's pins.
 
 ``make handoff-fault`` shows each check failing on a broken input: a

@@ -632,8 +632,12 @@ The data flows west to east, and the lanes lie side by side along that axis.
   APB slave, the
   bridge, the control registers and the BIST controller are sized into the
   west strip's share, and the APB and BIST pins stand over the west strip.
-  Placement puts these units at the north ends of the first two lane channels,
-  between the APB pins and the lanes that they write.
+  Placement puts these units at the north ends of the lane channels, mostly
+  in lane 2's, among the lanes that they write.
+- Placement also puts part of the slot contexts of lanes 1 and 2 at the
+  south end of the channel west of their own lane, between the dispatcher
+  that writes them and the lane that reads them. Their paths meet timing at
+  every corner of the sign-off, so the placement is left as it is.
 - Buses that cross the die (beats, results, match requests, BIST commands,
   rule data) run on M5 to M7 over the macros and are registered in the lane
   channels.

@@ -96,4 +96,7 @@ Placement of the 17 um floorplan, cells shaded by unit
 
 Not judged here: clock tree and repair effects, and the power grid, whose M8
 straps across the macros were already in every trial (1,518 straps added,
-675 vias to M9).
+675 vias to M9, before the minimum-step rule cut them to 1,016). The routed
+design later also keeps the north strip over the macro stack for buffers
+(``signoff-wide.rst``), after lane 2's slot contexts placed there had
+overflowed its M2 and M4 tracks.

@@ -173,3 +173,124 @@ the core in um2. A record of each run stands beside this table.
      - not run
      - 7,661
      - ``signoff-clean.rst``
+   * - floorplan 1.6:1, 13 um channels
+     - ``cf0c04e`` with 13 um
+     - 3
+     - global placement
+     - -19.8
+     - -34.3
+     - -0.5
+     - 52,865 first routes, 0 final
+     - not run
+     - 8,010
+     - ``floorplan-wide.rst``
+   * - floorplan 1.6:1, 15 um channels
+     - ``cf0c04e`` with 15 um
+     - 3
+     - global placement
+     - -34.0
+     - -60.0
+     - -0.1
+     - 46,468 first routes, 0 final
+     - not run
+     - 8,002
+     - ``floorplan-wide.rst``
+   * - floorplan 1.6:1, 17 um channels
+     - ``cf0c04e``
+     - 3
+     - global placement
+     - +15.6
+     - 0
+     - -0.0
+     - 37,981 first routes, 0 final
+     - not run
+     - 8,007
+     - ``floorplan-wide.rst``
+   * - floorplan 1.6:1, 19 um channels
+     - ``cf0c04e`` with 19 um
+     - 3
+     - global placement
+     - +2.5
+     - 0
+     - +1.7
+     - 34,370 first routes, 0 final
+     - not run
+     - 8,004
+     - ``floorplan-wide.rst``
+   * - routed trial, 17 um channels
+     - ``cf0c04e``
+     - 3
+     - detailed route (630 M8 minimum-step markers)
+     - +26.6 (routed)
+     - 0
+     - +5.7 (routed)
+     - 0
+     - not run
+     - not read
+     - ``signoff-wide.rst``
+   * - routed trial, M8 steps kept clear
+     - ``e139adb``
+     - 3
+     - GDS, whole sign-off (fail: record only), bump study
+     - +35.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 8,470
+     - ``signoff-wide.rst``
+   * - CI, clean clone
+     - ``b4a389a``
+     - 3
+     - global placement, equivalence, early check
+     - +38.3
+     - 0
+     - +2.5
+     - 0
+     - not run
+     - not read
+     - ``signoff-wide.rst``
+   * - clean rebuild, make signoff
+     - ``b4a389a``
+     - 3
+     - global route (overflow 1 edge)
+     - +17.1 (tree)
+     - 0
+     - not read
+     - 1 edge
+     - not run
+     - not read
+     - ``signoff-wide.rst``
+   * - north strip soft blockage
+     - ``1539661``
+     - 3
+     - detailed route, 0 markers
+     - +55.6 (routed)
+     - 0
+     - +3.5 (routed)
+     - 0
+     - not run
+     - not read
+     - ``signoff-wide.rst``
+   * - north strip hard blockage
+     - ``1539661`` with a hard blockage
+     - 3
+     - detailed placement (DPL-0033)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - ``signoff-wide.rst``
+   * - clean rebuild, make signoff
+     - ``1539661``
+     - 3
+     - GDS, SIGNOFF PASS, own checks pass, hand-off, bump study
+     - +55.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 8,437
+     - ``signoff-wide.rst``

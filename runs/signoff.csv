@@ -14,16 +14,16 @@ lorca_dfa,bench_waiting_stream_passed,9
 lorca_dfa,bench_window_from_ns,54367.5
 lorca_dfa,bench_window_to_ns,56065.5
 lorca_dfa,bytes_per_lane_cycle,1
-lorca_dfa,cell_area_um2,8415.65
-lorca_dfa,core_area_um2,27136.8
-lorca_dfa,die_area_um2,28611.9
-lorca_dfa,excepted_endpoints,716
+lorca_dfa,cell_area_um2,8436.88
+lorca_dfa,core_area_um2,27139.8
+lorca_dfa,die_area_um2,28623
+lorca_dfa,excepted_endpoints,732
 lorca_dfa,exceptions,8
-lorca_dfa,hold_slack_ns,0.006818
+lorca_dfa,hold_slack_ns,0.007692
 lorca_dfa,max_delays_ns,1
 lorca_dfa,period_ns,1
-lorca_dfa,power_mw,81.8705
-lorca_dfa,setup_slack_ns,0.038734
-lorca_dfa,synth_cells,43898
+lorca_dfa,power_mw,81.918
+lorca_dfa,setup_slack_ns,0.055576
+lorca_dfa,synth_cells,43594
 lorca_dfa,timed_endpoints,93892
-lorca_dfa,wire_length_um,455717
+lorca_dfa,wire_length_um,475924
