@@ -294,3 +294,25 @@ the core in um2. A record of each run stands beside this table.
      - 0
      - 8,437
      - ``signoff-wide.rst``
+   * - release sign-off, --release
+     - ``620eb03``
+     - 3
+     - SIGNOFF PASS, record within 2%
+     - +55.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 8,437
+     - ``signoff-wide.rst``
+   * - CI, clean clone
+     - ``620eb03``
+     - 3
+     - global placement, equivalence, early check
+     - -89.4 (placed)
+     - -958 (placed)
+     - +1.1 (placed)
+     - 0
+     - not run
+     - not read
+     - ``signoff-wide.rst``

@@ -173,6 +173,30 @@ shift  hold FF   9.0         ``gen_lane[2].u_lane.gen_slot[3].gen_entry[1].data[
   decode, and hold is the scan hops into the APB registers, which ``clk``
   reaches through the APB clock mux.
 
+With the north strip kept for buffers, setup at global placement, before any
+repair, reads -89.4 ps at SS (TNS -958 ps): a slot-context flop of lane 1
+drives eleven loads with a 250 ps slew into its class macro's bypass
+register. The repairs of the tree stage bring it to +14.7 ps, and routing and
+the ECO to +55.6 ps, so the figure is left as it is; CI reports it at
+placement.
+
 The same one mutant survives as before, the test enable of a scan bypass
 clock gate, listed as equivalent under the interface's constraints on
 ``scan_mode``.
+
+Release run, commit 620eb03
+---------------------------
+
+``signoff run signoff/lorca_dfa.toml --release`` on a checkout of the
+release commit ``620eb03``, with the layout of the clean run of ``1539661``
+(the commits between change no input of the layout), and ``runs/signoff.csv``
+as that run recorded it::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF PASS lorca_dfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The pending list is empty, so nothing was set aside. CI (``.ci/run``) on a
+clean clone of ``620eb03`` passed in 11 minutes, with the equivalence proof
+EQUIVALENT in 21 s and setup at global placement -89.4 ps as above.
