@@ -47,7 +47,7 @@ done
 # REFERENCE
 # The scan outputs come off, as in the netlist's copy. The SRAM macros have
 # only a Liberty view, so they stay boxes compared at their pins.
-"$synth_exe" ref --top lorca_dfa -G "LANES=$lanes" $(printf -- '--lib %s ' "${libraries[@]}") \
+"$synth_exe" ref --top lorca_dfa -D "LORCA_LANES=$lanes" $(printf -- '--lib %s ' "${libraries[@]}") \
   --remove-port scan_out --findings "$inputs/ref.findings" --threads "$threads" -o "$inputs/ref.v" "$@" \
   > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; echo "equiv: FAIL, no reference"; exit 1; }
 for file in "$inputs/ref.v.boxes" "$inputs/ref.findings"; do

@@ -2,7 +2,7 @@
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 set top lorca_dfa
-set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 3}]
+set lanes $::env(LANES)
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir
@@ -48,7 +48,7 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top $top -parameter LANES=$lanes {*}$rtl_files
+read_rtl -top $top -define LORCA_LANES=$lanes {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Cells named by the constraints, and the clock gates, stay as instantiated.
