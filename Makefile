@@ -1,13 +1,31 @@
 include tools/tools.mk
 .DEFAULT_GOAL := place
 
-LANES ?= 3
-BUILD := build/flow
+# LEVELS
+# LEVEL names the block: lorca_dfa, the released three-lane block, or
+# lorca_dfa4, the four-lane derivative. Each has its design description, its
+# sign-off configuration and a build folder of its own, so both build side by
+# side. The derivative's flow settings add to the three-lane ones.
+LEVEL ?= lorca_dfa
+ifeq ($(LEVEL),lorca_dfa)
+DESIGN_JSON := design.json
+LEVEL_DIR := build
+FLOW_SETTINGS := flow/config.mk
+else
+DESIGN_JSON := designs/$(LEVEL).json
+LEVEL_DIR := build/$(LEVEL)
+FLOW_SETTINGS := flow/config.mk flow/$(LEVEL).mk
+endif
+$(if $(wildcard $(DESIGN_JSON)),,$(error level $(LEVEL) has no design description $(DESIGN_JSON)))
+# The lane count is the design's define LORCA_LANES, which the RTL, synthesis
+# and the testbench read alike.
+LANES := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['defines']['LORCA_LANES'])")
+BUILD := $(LEVEL_DIR)/flow
 STAMPS := $(BUILD)/stamps
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # The stock flow, with the project's settings and hooks
-FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_CONFIG := $(CURDIR)/$(lastword $(FLOW_SETTINGS))
 FLOW_WORK := $(CURDIR)/$(BUILD)/orfs
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/synth/lorca_dfa.v $(FLOW_TOOLS)
@@ -22,25 +40,25 @@ MODES := flow func bist shift
 # Inputs of each stage, by content; the settings file carries the parameters given to make
 SYNTH_SETTINGS := $(STAMPS)/synth.settings
 SYNTH_INPUTS = $(SYNTH_SETTINGS) $(RTL_FILES) $(SYNTH_SCRIPT) constraints/flow.sdc tools/tools.mk
-FLOORPLAN_INPUTS = $(BUILD)/synth/lorca_dfa.v flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS = $(BUILD)/synth/lorca_dfa.v $(FLOW_SETTINGS) flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/rc.tcl flow/write_def.tcl flow/picture.tcl constraints/flow.sdc \
   scripts/check_floorplan.tcl flow/kit_views.tcl
-PLACE_INPUTS = $(BUILD)/floorplan/lorca_dfa.def flow/config.mk flow/scan_stitch.tcl flow/rc.tcl flow/views.tcl \
+PLACE_INPUTS = $(BUILD)/floorplan/lorca_dfa.def $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/rc.tcl flow/views.tcl \
   flow/check_place.tcl flow/report_timing.tcl flow/write_def.tcl flow/picture.tcl constraints/flow.sdc constraints/func.sdc constraints/bist.sdc \
   constraints/shift.sdc scripts/check_floorplan.tcl flow/kit_views.tcl scripts/cell_mix.tcl
 MODE_SDC = constraints/flow.sdc constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
-CTS_INPUTS = $(BUILD)/place/lorca_dfa.def flow/config.mk flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/rc.tcl \
+CTS_INPUTS = $(BUILD)/place/lorca_dfa.def $(FLOW_SETTINGS) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/rc.tcl \
   flow/views.tcl flow/report_timing.tcl flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl \
   flow/kit_views.tcl
-ROUTE_INPUTS = $(BUILD)/cts/lorca_dfa.def flow/config.mk flow/route.mk flow/pre_global_route.tcl flow/rc.tcl flow/views.tcl \
+ROUTE_INPUTS = $(BUILD)/cts/lorca_dfa.def $(FLOW_SETTINGS) flow/route.mk flow/pre_global_route.tcl flow/rc.tcl flow/views.tcl \
   flow/report_timing.tcl \
   flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl \
   flow/kit_views.tcl
-ECO_INPUTS = $(BUILD)/route/lorca_dfa.def flow/config.mk flow/cts.mk flow/route.mk flow/eco.tcl $(ECO_HOLD_REPAIR) \
+ECO_INPUTS = $(BUILD)/route/lorca_dfa.def $(FLOW_SETTINGS) flow/cts.mk flow/route.mk flow/eco.tcl $(ECO_HOLD_REPAIR) \
   flow/rc.tcl flow/views.tcl \
   flow/report_timing.tcl flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl \
   flow/kit_views.tcl
-FINAL_INPUTS = $(BUILD)/eco/lorca_dfa.def flow/config.mk flow/route.mk flow/rc.tcl flow/write_def.tcl \
+FINAL_INPUTS = $(BUILD)/eco/lorca_dfa.def $(FLOW_SETTINGS) flow/route.mk flow/rc.tcl flow/write_def.tcl \
   scripts/check_floorplan.tcl flow/kit_views.tcl scripts/cell_mix.tcl flow/picture.tcl scripts/picture_units.py
 # A setting of the stock flow, as it resolves with the project's
 FLOW_SETTING = $(shell $(FLOW_MAKE) print-$(1) | sed -n 's/^$(1): //p')
@@ -51,7 +69,7 @@ FLOW_SETTING = $(shell $(FLOW_MAKE) print-$(1) | sed -n 's/^$(1): //p')
 # SYNTHESIS
 synth:
 	@mkdir -p $(STAMPS)
-	@echo "LANES=$(LANES)" > $(SYNTH_SETTINGS)
+	@echo "LORCA_LANES=$(LANES)" > $(SYNTH_SETTINGS)
 	@flow/stamp.sh $(STAMPS)/synth $(SYNTH_INPUTS) && echo "synth: inputs unchanged" || $(MAKE) --no-print-directory do-synth
 
 do-synth:
@@ -233,7 +251,7 @@ do-final:
 
 # HAND-OFF VIEWS of the final layout for the parent: GDS, abstract, netlist
 # and constraints by mode, and a timing model and parasitics for each corner
-HANDOFF := build/handoff
+HANDOFF := $(LEVEL_DIR)/handoff
 HANDOFF_WORK := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_THREADS := 4
@@ -380,7 +398,7 @@ stage-clocks:
 
 # OWN CHECKS of a stage's DEF against the floorplan and scan targets
 check-floorplan:
-	CHECK_DEF=$(BUILD)/$(STAGE)/lorca_dfa.def CHECK_CONFIG=flow/config.mk CHECK_STAGE=$(STAGE) \
+	CHECK_DEF=$(BUILD)/$(STAGE)/lorca_dfa.def CHECK_CONFIG="$(FLOW_SETTINGS)" CHECK_STAGE=$(STAGE) \
 	  CHECK_CHAINS=$(if $(filter place,$(STAGE)),1,0) openroad -exit -no_splash -no_init -threads 8 \
 	  scripts/check_floorplan.tcl > $(BUILD)/$(STAGE)/check_floorplan.txt 2>&1 || true
 	@grep -v "^\[INFO\|^read\|^OpenROAD\|^Features\|^This program\|^Components" $(BUILD)/$(STAGE)/check_floorplan.txt
@@ -393,7 +411,7 @@ check-floorplan-fault: place
 	sed 's/\(u_lane\.u_leaf_hi\.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) N ;/\1 FN ;/' \
 	  $(BUILD)/place/lorca_dfa.def > $(BUILD)/fault/lorca_dfa.def
 	@! cmp -s $(BUILD)/place/lorca_dfa.def $(BUILD)/fault/lorca_dfa.def || { echo "check-floorplan-fault: no macro flipped"; exit 1; }
-	CHECK_DEF=$(BUILD)/fault/lorca_dfa.def CHECK_CONFIG=flow/config.mk CHECK_STAGE=place CHECK_CHAINS=1 \
+	CHECK_DEF=$(BUILD)/fault/lorca_dfa.def CHECK_CONFIG="$(FLOW_SETTINGS)" CHECK_STAGE=place CHECK_CHAINS=1 \
 	  openroad -exit -no_splash -no_init -threads 8 scripts/check_floorplan.tcl > $(BUILD)/fault/check_floorplan.txt 2>&1 || true
 	@grep "FAIL" $(BUILD)/fault/check_floorplan.txt
 	@grep -q "^  FAIL  .*u_leaf_hi.u_macro is MY" $(BUILD)/fault/check_floorplan.txt
@@ -404,14 +422,14 @@ check-floorplan-fault: place
 # through every scan chain at the shift period, and the control outputs after
 # both resets. The fault targets plant one fault in a copy of the netlist, and
 # the check must fail on it.
-DFT_DIR := build/dft
+DFT_DIR := $(LEVEL_DIR)/dft
 GATE_NETLIST ?= $(BUILD)/final/lorca_dfa.v
 GATE_RUN ?= $(DFT_DIR)/final
 SCAN_CHAINS := $(BUILD)/place/scan_chains.txt
 GATE_CELLS := $(DFT_DIR)/cells/cells.f
 SRAM_MODELS := tb/sram_fault_pkg.sv model/fakeram7_256x32.sv model/fakeram_256x64.sv model/fakeram_256x128.sv
 
-.PHONY: scan-sim xcheck scan-sim-fault xcheck-fault gate-inputs
+.PHONY: scan-sim xcheck bist-sim scan-sim-fault xcheck-fault bist-sim-fault gate-inputs
 
 $(GATE_CELLS): scripts/gate_models.sh
 	scripts/gate_models.sh $(DFT_DIR)/cells
@@ -427,9 +445,9 @@ define GATE_TEST
 	mkdir -p $(GATE_RUN)/$(1)
 	cat $(GATE_CELLS) > $(GATE_RUN)/$(1)/files.f
 	printf '%s\n' $(SRAM_MODELS) $(GATE_NETLIST) $(2) >> $(GATE_RUN)/$(1)/files.f
-	@$(GATE_SIMULATE) $(GATE_RUN)/$(1)/files.f $(3) $(GATE_RUN)/$(1)/sim.log $(5); status=$$?; \
+	@$(GATE_SIMULATE) $(GATE_RUN)/$(1)/files.f $(3) $(GATE_RUN)/$(1)/sim.log -D LORCA_LANES=$(LANES) $(5); status=$$?; \
 	  grep "^$(4)\|^ERROR" $(GATE_RUN)/$(1)/sim.log; \
-	  test $$status = 0 && grep -q "^$(4).* PASS: " $(GATE_RUN)/$(1)/sim.log
+	  test $$status = 0 && grep -q -E "^$(4)( .*)? PASS(: |$$)" $(GATE_RUN)/$(1)/sim.log
 endef
 
 scan-sim: gate-inputs
@@ -437,6 +455,12 @@ scan-sim: gate-inputs
 
 xcheck: gate-inputs
 	$(call GATE_TEST,xcheck,tests/xcheck_tb.sv,xcheck_tb,XCHECK,)
+
+# The testbench's BIST run on the netlist: the march on every macro, then a
+# stuck bit planted in each macro in turn, which BIST_FAIL must name.
+BENCH_PACKAGES := model/dfa_model_pkg.sv tests/cases/tcam_example_pkg.sv tb/lorca_tb_pkg.sv
+bist-sim: gate-inputs
+	$(call GATE_TEST,bist,$(BENCH_PACKAGES) tb/lorca_dfa_tb.sv,lorca_dfa_tb,BENCH,-I tb +test=bist +pclk_ns=4.1 +period_ns=1.0)
 
 # Chain 5 with its flop 500 fed from the scan input of flop 499, which drops
 # out of the chain, so the chain delivers one edge early with the other parity.
@@ -448,6 +472,18 @@ scan-sim-fault: gate-inputs
 	@grep -q "^SCAN chain 5: scan_out is . after [0-9]* edges, before the chain" $(DFT_DIR)/fault/scan/sim.log
 	@grep -q "SCAN SHIFT FAIL: 1 of 12 chains" $(DFT_DIR)/fault/scan/sim.log
 	@echo "scan-sim-fault: the chain that lost a flop fails the shift, as it must"
+
+# The fail flag of lane 0's high leaf collar held clear, so a stuck bit in
+# that macro passes the march and BIST_FAIL never names it.
+bist-sim-fault: gate-inputs
+	rm -rf $(DFT_DIR)/fault/bist
+	mkdir -p $(DFT_DIR)/fault
+	python3 scripts/netlist_fault.py tie-pin $(GATE_NETLIST) 'gen_lane[0].u_lane.u_leaf_hi.u_collar.bist_fail$$_DFFE_PP_' D 0 \
+	  $(DFT_DIR)/fault/bist_blind.v
+	! $(MAKE) --no-print-directory bist-sim GATE_NETLIST=$(DFT_DIR)/fault/bist_blind.v GATE_RUN=$(DFT_DIR)/fault
+	@grep "BENCH FAIL\|stuck bit .* in gen_lane\[0\].u_lane.u_leaf_hi" $(DFT_DIR)/fault/bist/sim.log | head -5
+	@grep -q "^BENCH FAIL" $(DFT_DIR)/fault/bist/sim.log
+	@echo "bist-sim-fault: the collar that never flags a fail fails the BIST run, as it must"
 
 # apb_pslverr's register with its D logic copied, the APB reset synchronizer
 # held released in the copy, so the register never sees the reset.
@@ -465,16 +501,23 @@ xcheck-fault: gate-inputs
 # The sign-off command judges what the targets above build. Each partial run
 # gets its own output folder, since a run empties its folder first.
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/lorca_dfa.toml
-SIGNOFF_OUT := build/signoff
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_OUT := $(LEVEL_DIR)/signoff
 
 .PHONY: lock function early ci signoff signoff-timing own-checks ir-bumps worst-paths
 
 lock:
 	$(SIGNOFF) lock
 
+# The RTL checks. The derivative shares the RTL, whose coverage and mutants
+# the three-lane level judges, so its CI runs the lock, design and bench.
+ifeq ($(LEVEL),lorca_dfa)
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+else
+FUNCTION_CHECKS := lock,design,bench
+endif
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 6 --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
 early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/lorca_dfa.def --out $(SIGNOFF_OUT)/early
@@ -503,7 +546,7 @@ signoff:
 # the bumps' feed points.
 BUMP_PITCH ?= 50
 BUMPS_SUFFIX = $(if $(filter 50,$(BUMP_PITCH)),,-$(BUMP_PITCH))
-BUMPS_CONFIG = $(SIGNOFF_OUT)/lorca_dfa_bumps$(BUMPS_SUFFIX).toml
+BUMPS_CONFIG = $(SIGNOFF_OUT)/$(LEVEL)_bumps$(BUMPS_SUFFIX).toml
 ir-bumps: final
 	mkdir -p $(SIGNOFF_OUT)
 	cp $(SIGNOFF_CONFIG) $(BUMPS_CONFIG)
@@ -515,6 +558,7 @@ own-checks:
 	$(MAKE) --no-print-directory check-floorplan STAGE=final
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory bist-sim
 
 # The three worst setup paths at SS and hold paths at FF of each mode, as a
 # table for the run records
@@ -531,7 +575,13 @@ ci:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory check-floorplan-fault
+	$(if $(filter lorca_dfa,$(LEVEL)),$(MAKE) --no-print-directory check-floorplan-fault)
 	@while [ ! -f $(SIGNOFF_OUT)/function.rc ]; do sleep 10; done
 	@tail -n 20 $(SIGNOFF_OUT)/function.log
 	@test "$$(cat $(SIGNOFF_OUT)/function.rc)" = 0
+
+# THE DERIVATIVE
+# make lorca_dfa4-TARGET runs TARGET for the four-lane level, such as
+# lorca_dfa4-place, lorca_dfa4-signoff, lorca_dfa4-handoff or lorca_dfa4-ci.
+lorca_dfa4-%:
+	@$(MAKE) --no-print-directory LEVEL=lorca_dfa4 $*

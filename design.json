@@ -22,6 +22,9 @@
     "rtl/sync_2ff.sv"
   ],
   "inc": [],
+  "defines": {
+    "LORCA_LANES": "3"
+  },
   "clocks": [
     {
       "port": "clk",
@@ -56,6 +59,9 @@
       "tb/lorca_dfa_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "LORCA_LANES": "3"
+    },
     "data": [],
     "seconds": 20,
     "plusargs": [

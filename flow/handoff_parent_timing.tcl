@@ -23,7 +23,8 @@ set file [open $signoff_dir/report.json]
 set report [read $file]
 close $file
 set def_sum [lindex [exec sha256sum $::env(HANDOFF_DEF)] 0]
-if {![regexp {"build/flow/final/lorca_dfa.def": "([0-9a-f]+)"} $report -> signoff_sum] || $signoff_sum ne $def_sum} {
+set def_key [string map {. \\. / \\/} $::env(HANDOFF_DEF)]
+if {![regexp "\"$def_key\": \"(\[0-9a-f\]+)\"" $report -> signoff_sum] || $signoff_sum ne $def_sum} {
   error "the sign-off in $signoff_dir judged another final DEF than $::env(HANDOFF_DEF)"
 }
 set timing_dir $signoff_dir/timing/$mode/$kit_corner

@@ -1,6 +1,10 @@
 // Ternary-rule DFA scan engine: top level with instances and wiring only.
+// LORCA_LANES sets the number of walk lanes; the released block has three.
+`ifndef LORCA_LANES
+`define LORCA_LANES 3
+`endif
 module lorca_dfa #(
-  parameter int LANES = 3
+  parameter int LANES = `LORCA_LANES
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -31,15 +31,18 @@ proc check {ok text {key ""}} {
   }
 }
 
-# Settings of the flow, from lines 'export NAME = VALUE'
+# Settings of the flow, from lines 'export NAME = VALUE' of each settings
+# file in turn, a later file's setting replacing an earlier one
 set settings [dict create]
-set config [open $::env(CHECK_CONFIG)]
-foreach line [split [read $config] \n] {
-  if {[regexp {^\s*export\s+(?:override\s+)?([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach file $::env(CHECK_CONFIG) {
+  set config [open $file]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^\s*export\s+(?:override\s+)?([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
 proc setting {name} {
   global settings
   if {![dict exists $settings $name]} {

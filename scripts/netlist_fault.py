@@ -7,6 +7,8 @@ netlist_fault.py skip-flop NETLIST CHAINS CHAIN INDEX OUT
 netlist_fault.py drop-reset NETLIST FLOP SOURCE=VALUE OUT
     the register FLOP loses its reset: its D logic is copied with the QN of
     the reset synchronizer's flop SOURCE held at VALUE, its level out of reset
+netlist_fault.py tie-pin NETLIST INSTANCE PIN VALUE OUT
+    the input PIN of INSTANCE is tied to the constant VALUE (0 or 1)
 """
 import re
 import sys
@@ -139,10 +141,25 @@ def drop_reset(netlist, flop, tie, out):
     print(f"FAULT {flop}: D logic copied in {len(copies)} gates with QN of {source} held at {value}")
 
 
+# TIED INPUT
+def tie_pin(netlist, name, pin, value, out):
+    if value not in ("0", "1"):
+        sys.exit(f"netlist_fault: value {value} is not 0 or 1")
+    text = open(netlist).read()
+    instance = find(read_instances(text), name)
+    if pin not in instance["pins"] or pin in OUTPUT_PINS:
+        sys.exit(f"netlist_fault: {name} has no input pin {pin}")
+    text = replace_pin(text, instance, pin, "1'b" + value)
+    open(out, "w").write(text)
+    print(f"FAULT {name}: {pin} tied to {value}, was {instance['pins'][pin]}")
+
+
 if __name__ == "__main__":
     if len(sys.argv) == 7 and sys.argv[1] == "skip-flop":
         skip_flop(*sys.argv[2:])
     elif len(sys.argv) == 6 and sys.argv[1] == "drop-reset":
         drop_reset(*sys.argv[2:])
+    elif len(sys.argv) == 7 and sys.argv[1] == "tie-pin":
+        tie_pin(*sys.argv[2:])
     else:
         sys.exit(__doc__)

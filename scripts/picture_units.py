@@ -17,6 +17,7 @@ UNITS = [
     ("lane 0", "#1f5fbf", lambda name: name.startswith("gen_lane[0].")),
     ("lane 1", "#17a2b8", lambda name: name.startswith("gen_lane[1].")),
     ("lane 2", "#7b4fc9", lambda name: name.startswith("gen_lane[2].")),
+    ("lane 3", "#e377c2", lambda name: name.startswith("gen_lane[3].")),
     ("west strip (dispatcher)", "#f28e1c", lambda name: name.startswith("u_dispatcher.")),
     ("east strip (FIFOs, match)", "#2ca02c", lambda name: name.startswith(("u_result_egress.", "u_match_engine."))),
     ("control (APB, registers)", "#c9a800",

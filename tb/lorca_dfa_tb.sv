@@ -11,6 +11,11 @@
 // in a process of their own, so the caller stays on the edge. Verilator runs
 // a nonblocking write in a task as a blocking one, which at the edge races
 // the design's registers, and at the falling edge it would race the monitor.
+// The lane count follows the design's define, as the RTL's does.
+`ifndef LORCA_LANES
+`define LORCA_LANES 3
+`endif
+
 `define DRIVE(target, value) fork #(drive_ns) target = value; join_none
 
 module lorca_dfa_tb;
@@ -18,7 +23,7 @@ module lorca_dfa_tb;
   import dfa_model_pkg::*;
   import lorca_tb_pkg::*;
 
-  localparam int LANES = 3;
+  localparam int LANES = `LORCA_LANES;
   localparam int PASS_LIMIT = 8;
   localparam int MACROS = 4 * LANES + 2;
   localparam int STRETCH = 64;

@@ -1,8 +1,12 @@
 // Shift test of every scan chain of the gate-level netlist.
 `timescale 1ns/1ps
+// The lane count follows the design's define, as the RTL's does.
+`ifndef LORCA_LANES
+`define LORCA_LANES 3
+`endif
 module scan_shift_tb;
 
-  localparam int LANES = 3;
+  localparam int LANES = `LORCA_LANES;
   localparam int CHAINS = 12;
   localparam realtime HALF_PERIOD = 2.5ns;  // shift clock of 200 MHz
 

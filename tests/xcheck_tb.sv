@@ -1,8 +1,12 @@
 // Checks that the gate-level netlist leaves no control output unknown after its resets.
 `timescale 1ns/1ps
+// The lane count follows the design's define, as the RTL's does.
+`ifndef LORCA_LANES
+`define LORCA_LANES 3
+`endif
 module xcheck_tb;
 
-  localparam int LANES = 3;
+  localparam int LANES = `LORCA_LANES;
   localparam int CHAINS = 12;
   localparam logic [31:0] ID_VALUE = 32'h1DFA0100 + LANES;
   localparam realtime RESET_HOLD = 200ns;
