@@ -60,7 +60,57 @@ set strip_x0 [expr {round(($core_llx + $west_width) * $dbu)}]
 set strip_x1 [expr {round(($core_llx + $west_width + $lanes * $lane_width + $leaf_width) * $dbu)}]
 set strip_y0 [expr {round($stack_top * $dbu)}]
 set strip_y1 [expr {round($core_ury * $dbu)}]
+if {$spare_strip eq "north"} {
+  # The spare height above the least north strip is free for cells.
+  set strip_y1 [expr {round(min($core_ury, $stack_top + $north_strip) * $dbu)}]
+}
 set blockage [odb::dbBlockage_create $block $strip_x0 $strip_y0 $strip_x1 $strip_y1]
 $blockage setSoft
 puts [format "MACROS: north strip over the stack kept for buffers, %.2f to %.2f um" \
   [expr {$strip_x0 / double($dbu)}] [expr {$strip_x1 / double($dbu)}]]
+
+# STRIP REGIONS
+# With STRIP_REGIONS set, the strip units get placement regions (inclusive:
+# other cells may enter them). The dispatcher takes the west strip and the
+# south strip under the west half of the lanes, next to the ingress pins and
+# the lanes that it feeds; the result egress takes the east strip and the
+# south strip under the east half, next to the result pins, whose input
+# budget leaves no time for a crossing of the die. Only cells that keep
+# their unit's name join; synthesis's own cells follow them in placement.
+if {[info exists ::env(STRIP_REGIONS)] && $::env(STRIP_REGIONS)} {
+  set split_x [expr {$core_llx + $west_width + $lanes / 2 * $lane_width}]
+  set east_x [expr {$core_llx + $west_width + $lanes * $lane_width}]
+  if {$spare_strip eq "north"} {
+    set spare_y0 [expr {$stack_top + $north_strip}]
+    set spare_y1 $core_ury
+  } else {
+    set spare_y0 $core_lly
+    set spare_y1 $leaf_y
+  }
+  set regions [dict create \
+    DISPATCHER [list {^u_dispatcher\.} \
+      [list $core_llx $core_lly [expr {$core_llx + $west_width}] $core_ury] \
+      [list $core_llx $spare_y0 $split_x $spare_y1]] \
+    EGRESS [list {^u_result_egress\.} \
+      [list $east_x $core_lly $core_urx $core_ury] \
+      [list $split_x $spare_y0 $core_urx $spare_y1]]]
+  dict for {name region} $regions {
+    set boxes [lassign $region pattern]
+    set db_region [odb::dbRegion_create $block $name]
+    $db_region setRegionType INCLUSIVE
+    foreach box $boxes {
+      lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+      odb::dbBox_create $db_region $x0 $y0 $x1 $y1
+    }
+    set group [odb::dbGroup_create $db_region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[regexp $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    puts [format "MACROS: region %s of %d cells in %s" $name $members \
+      [join [lmap box $boxes {format "(%.2f %.2f %.2f %.2f)" {*}$box}] " and "]]
+  }
+}

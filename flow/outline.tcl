@@ -184,11 +184,17 @@ set core_llx $margin
 set core_lly $margin
 set core_urx [expr {$core_llx + $core_width}]
 set core_ury [expr {$core_lly + $core_height}]
+# With SPARE_STRIP = north the stack stands on the south edge and the height
+# left over goes to the north strip instead.
+set spare_strip [expr {[info exists ::env(SPARE_STRIP)] ? $::env(SPARE_STRIP) : "south"}]
 set south_strip [expr {$core_height - $stack_height - $north_strip}]
-if {$south_strip < 2.0} {
+if {$south_strip < 2.0 || $spare_strip eq "north"} {
   set south_strip 0.0
 }
 set leaf_y [expr {floor(($core_lly + $south_strip) / $macro_step + 1e-6) * $macro_step}]
+if {$leaf_y < $core_lly} {
+  set leaf_y [expr {$leaf_y + $macro_step}]
+}
 set north_y [expr {$leaf_y + $leaf_height + $macro_gap}]
 set stack_top [expr {$north_y + $north_row_height}]
 
@@ -202,7 +208,8 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_llx $core_lly $core_urx
 # sources its hooks inside a procedure, so the record declares them global.
 set record [open $::env(OBJECTS_DIR)/floorplan_geometry.tcl w]
 foreach name {lanes lane_width channel leaf_width class_width leaf_height north_row_height macro_gap core_llx core_lly core_urx
-              core_ury west_width east_width leaf_y north_y stack_top south_strip die_width die_height} {
+              core_ury west_width east_width leaf_y north_y stack_top south_strip die_width die_height spare_strip
+              north_strip} {
   puts $record "global $name"
   puts $record [format "set %s %s" $name [set $name]]
 }
