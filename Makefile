@@ -405,7 +405,8 @@ check-floorplan:
 	@grep -q "^FLOORPLAN CHECK PASS" $(BUILD)/$(STAGE)/check_floorplan.txt
 
 # The same check on a copy of the placed DEF with every leaf-high macro
-# mirrored, which must fail, so the check is seen to catch a flipped macro.
+# mirrored, which must fail, so the check is seen to catch a flipped macro,
+# and on a copy with lane 0's class macro moved 4.32 um west, off its VSS strap.
 check-floorplan-fault: place
 	mkdir -p $(BUILD)/fault
 	sed 's/\(u_lane\.u_leaf_hi\.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) N ;/\1 FN ;/' \
@@ -417,6 +418,14 @@ check-floorplan-fault: place
 	@grep -q "^  FAIL  .*u_leaf_hi.u_macro is MY" $(BUILD)/fault/check_floorplan.txt
 	@grep -q "^FLOORPLAN CHECK FAIL" $(BUILD)/fault/check_floorplan.txt
 	@echo "check-floorplan-fault: the flipped macro fails the check, as it must"
+	awk '/gen_lane\\\[0\\\]\.u_lane\.u_class\.u_macro fakeram7_256x32 \+ FIXED/ { $$7 -= 4320 } { print }' \
+	  $(BUILD)/place/lorca_dfa.def > $(BUILD)/fault/lorca_dfa_class.def
+	@! cmp -s $(BUILD)/place/lorca_dfa.def $(BUILD)/fault/lorca_dfa_class.def || { echo "check-floorplan-fault: no macro moved"; exit 1; }
+	CHECK_DEF=$(BUILD)/fault/lorca_dfa_class.def CHECK_CONFIG="$(FLOW_SETTINGS)" CHECK_STAGE=place CHECK_CHAINS=1 \
+	  openroad -exit -no_splash -no_init -threads 8 scripts/check_floorplan.tcl > $(BUILD)/fault/check_floorplan_class.txt 2>&1 || true
+	@grep "FAIL" $(BUILD)/fault/check_floorplan_class.txt
+	@grep -q "^  FAIL  every macro crossed by an M9 strap of VDD and of VSS .*u_class.u_macro (VDD)" $(BUILD)/fault/check_floorplan_class.txt
+	@echo "check-floorplan-fault: the class macro moved off its VSS strap fails the check, as it must"
 
 # GATE-LEVEL SIMULATION of the final netlist, from unknown registers: a shift
 # through every scan chain at the shift period, and the control outputs after
@@ -504,7 +513,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_OUT := $(LEVEL_DIR)/signoff
 
-.PHONY: lock function early ci signoff signoff-timing own-checks ir-bumps worst-paths
+.PHONY: lock function early ci signoff signoff-timing own-checks crossings densities ir-bumps worst-paths
 
 lock:
 	$(SIGNOFF) lock
@@ -559,6 +568,26 @@ own-checks:
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory bist-sim
+	$(MAKE) --no-print-directory crossings
+	$(MAKE) --no-print-directory densities
+
+# Cell area over free area in each lane channel and strip of the final
+# layout, for the run records
+densities:
+	DENSITY_DEF=$(BUILD)/final/lorca_dfa.def openroad -exit -no_splash -no_init -threads 8 scripts/region_density.tcl \
+	  > $(BUILD)/final/densities.txt 2>&1 || { tail $(BUILD)/final/densities.txt; exit 1; }
+	@grep "^DENSITY" $(BUILD)/final/densities.txt
+
+# The worst setup path at SS of each crossing between units and of each port
+# group, on the final layout with extracted wires, for the run records. The
+# sign-off judges the slack; this report fails only where a group has no
+# timed path.
+crossings:
+	@mkdir -p $(BUILD)/final/crossings
+	ODB_FILE=$(BUILD)/final/lorca_dfa.odb CROSSING_DIR=$(BUILD)/final/crossings $(OWN_SESSION) $(LAYOUT_TCL) \
+	  scripts/crossing_slack.tcl > $(BUILD)/final/crossings/crossings.log 2>&1 || \
+	  { grep "^CROSSING" $(BUILD)/final/crossings/crossings.log || tail $(BUILD)/final/crossings/crossings.log; exit 1; }
+	@grep "^CROSSING" $(BUILD)/final/crossings/crossings.log
 
 # The three worst setup paths at SS and hold paths at FF of each mode, as a
 # table for the run records

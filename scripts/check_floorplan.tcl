@@ -258,6 +258,36 @@ puts "  supply straps by layer: $straps"
 check [expr {[llength [lmap layer [dict keys $straps] {expr {$layer in {M1 M2 M8 M9} ? [continue] : $layer}}]] == 0}] \
   "supply straps only on M1, M2, M8 and M9"
 check [dict exists $straps M9] "M9 carries the top supply straps"
+
+# Every macro needs an M9 strap of each net that crosses it from south to north.
+set m9_straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$box getDX]} {
+        lappend m9_straps [list [$net getName] [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+set unfed {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set nets {}
+  foreach strap $m9_straps {
+    lassign $strap net x0 x1 y0 y1
+    if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 <= [$box yMin] && $y1 >= [$box yMax] && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  if {[llength $nets] < 2} {
+    lappend unfed "[$inst getName] ([join [lsort $nets] ,])"
+  }
+}
+check [expr {[llength $unfed] == 0}] "every macro crossed by an M9 strap of VDD and of VSS [lrange $unfed 0 3]"
 set pin_layers [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
