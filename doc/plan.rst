@@ -573,8 +573,8 @@ in the core when the APB reset came completes there without a response.
 BIST
 ----
 
-``mbist_ctrl`` sits in the north strip and runs March C- on every macro at
-once: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0),
+``mbist_ctrl`` sits at the north end of a lane channel and runs March C- on
+every macro at once: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0),
 one operation a cycle, 2,560 operations in all. Each collar forms the expected
 word from the background bit, compares the read word in the cycle after the
 read, and holds a sticky fail bit. The BIST mux sits in the wrapper in front of
@@ -631,7 +631,7 @@ The data flows west to east, and the lanes lie side by side along that axis.
   blockage keeps it for the pin and clock buffers, and logic stays out. The
   APB slave, the
   bridge, the control registers and the BIST controller are sized into the
-  west strip's share, and the APB and BIST pins stand over the west strip.
+  west strip's share, and the APB and BIST pins stand at the west end of the north edge.
   Placement puts these units at the north ends of the lane channels, mostly
   in lane 2's, among the lanes that they write.
 - Placement also puts part of the slot contexts of lanes 1 and 2 at the
@@ -666,6 +666,123 @@ flops counted as scan flops) and the macro area (12,991.4 um2):
 
 Four channel widths were judged at global placement before routing (13, 15,
 17 and 19 um). The record under ``runs/`` gives their slack and global routes.
+
+Four-lane floorplan
+-------------------
+
+The four-lane level, ``lorca_dfa4``, is the same RTL with ``LANES`` = 4 (set
+by the define ``LORCA_LANES``): 18 macros and 4 bytes a cycle with 24 active
+streams. Its floorplan keeps the three-lane scheme (lanes side by side from
+west to east, 17 um channels, macro columns back to back, the match-list
+column at the north end of the east strip, a soft blockage over the stack)
+and derives the sizes again from the four-lane netlist. The figures are
+those of the floorplan step of the four-lane flow, and the placed figures
+those of its routed layout.
+
+Outline
+
+- Cells at the floorplan, flops counted as scan flops: 9,598.0 um2 (west
+  strip units 1,718.5, lanes 5,658.0, east strip units 2,213.6, and 7.8 of
+  pin buffers that the outline gives to the north strip). Macros: 4 x
+  3,862.3 + 1,404.5 = 16,853.8 um2.
+- Core area = 16,853.8 + 9,598.0 / 0.54 = 34,628 um2. With the 2.16 um
+  margin and the die at 1.6:1, the core is 146.34 um tall (542 rows) and
+  236.63 um wide, and the die 240.95 x 150.66 um (1.599:1, 36,301 um2, 27%
+  more than three lanes), inside the limits' die area goal of 35,700 to
+  36,900 um2.
+- The macro stack is still 126.3 um, so 20.05 um of the height are left.
+  The north strip setting is 2.16 um, the least that the north pins and the
+  clock roots need. The three-lane outline left it 3.3 um; here the leaves
+  stand on the 2.16 um macro grid, which leaves 2.77 um north of the stack
+  and a south strip of 17.28 um under it. Three lanes had no south strip.
+- Four lanes take 4 x (2 x 16.72 + 17) = 201.76 um of the width, so the west
+  and east strips share 34.87 um, against 58.1 um at three lanes, in the ratio
+  of their cells beside the match-list column: 11.07 um west and 23.80 um east.
+
+Where the strip units go
+
+- The strip units grow by 17% with the fourth lane: the west units by 7%
+  and the east units by 27%. The dispatcher's slot binding and delivery, the
+  result FIFOs with their mid-die registers, and the match queues are per
+  lane. The stream table (64 tags) is not.
+- At 54% the strip units need 3,932 / 0.54 = 7,282 um2. The side strips,
+  over the full core height, have 34.87 x 146.34 - 1,404.5 (match list) =
+  3,698 um2, and the south strip under the lanes 17.28 x 201.76 = 3,486 um2:
+  7,185 um2 in all, or 54.7% on average. Each side strip has only 94% of its
+  own units' cell area, so about half the strip logic lies in the south
+  strip. The south strip runs under every lane, from the ingress at the west
+  edge to the result pins at the east edge.
+- A lane's own cells (1,414.5 um2) fill its channel (17 x 126.3 = 2,147 um2)
+  to 66%, as at three lanes, so the channel width stays 17 um.
+- The APB, control and BIST units are sized into the west strip's share and
+  placed, as at three lanes, at the north ends of the lane channels: the
+  BIST controller and the APB slave and bridge in lane 2's, the control
+  registers in lane 3's.
+- Placed and routed, the channels hold 58.9 to 60.1% of their free area in
+  cells, the west strip 61.8%, the east strip 59.6%, the south strip 65.3%
+  and the north strip 2.4% (``make densities``).
+- An outline that keeps three lanes' 480 rows (die 271.5 x 133.9 um) would
+  need no south strip but would be 2.03:1, so it was not taken.
+
+Crossings and cycles
+
+- A result goes from its lane's result register through its mid-die
+  register to its FIFO, and the FIFO head drives the port. The RTL sets the
+  cycles, so the port latency stays 11 cycles on every lane wherever these
+  registers are placed. Lane 0's channel centre lies 200.3 um from the east
+  core edge, against 161.5 um at three lanes (38.8 um further: 27.2 um of
+  wider die and 11.6 um of narrower west strip).
+- The result ports keep 1,000 - 500 - 30 = 470 ps of each cycle inside the
+  block, before setup. Placement keeps lane 0's mid-die register and FIFO
+  beside lane 0, so lane 0's crossing of the die lies on the port paths:
+  ``m_result_ready[0]`` into the FIFO's head and count registers, and the
+  head to ``m_result_data``. The other lanes' FIFOs lie in the south and east
+  strips.
+- The match port has the same budget. Its report buffer sits in the east
+  strip, 7.08 um wide beside the match-list column, with the match queues
+  below it and in the channels of lanes 0 and 1.
+- The state loop (6 cycles) lies inside each lane's channel and does not
+  change.
+
+BIST, scan, clock tree and supply
+
+- The BIST command goes out with one register stage in front of each lane
+  and of the match engine, so every collar sees a command in the same cycle.
+  The fourth lane's stage sits in its channel. ``BIST_FAIL`` has 4 x 4 + 2 =
+  18 bits: bits 4i to 4i+3 are lane i's class, node, leaf low and leaf high,
+  bits 16 and 17 the low and high match list.
+- 16,006 flops go into 12 chains of 1,333 or 1,334 flops (within 5% of the
+  longest), against 1,057 or 1,058 at three lanes. The shift period of 5 ns
+  is unchanged, so a scan load takes 1,334 x 5 ns = 6.67 us.
+- The clock tree reaches 16,006 flops and the clock pins of 18 macros across
+  236.6 um. The SRAM clocks join the register tree after it is built, as at
+  three lanes.
+- The grid is the three-lane one drawn over the wider die. The M9 straps
+  stand at a quarter of a lane's pitch (12.61 um for each net), placed from
+  each lane's class macro, so every macro, the 8.36 um class map included,
+  has a strap of each net across it. The floorplan check tests this for
+  every macro. M8 straps cross the macros wherever the other net's stacks
+  leave room. The macros draw 4 x (3.0 + 3.0 + 1.5 + 1.5) + 2 x 1.5 = 39 mW
+  against 30 mW, so the macro power density rises by 2.5%, and each M9 strap
+  carries about 15% more current on average (18.8 straps a net against
+  16.6), while a strap over a lane carries what it did at three lanes.
+
+Pins
+
+- West edge: the ingress, 94 pins. East edge: 257 pins, the match port (145)
+  beside the match-list column and the four result links (28 each) below it.
+  North edge: 118 pins. The APB and BIST pins take 0.384 um slots from the
+  west end of the edge, so they stand over the west strip and lane 0, each
+  chain's scan pair stands above the middle of its twelfth of the edge, and
+  the clocks, resets and scan controls stand at the middle. 469 signal pins
+  in all, 28 more than at three lanes (the fourth result link).
+
+Four floorplans were judged at global placement before routing: this one,
+one with placement regions that hold the dispatcher and the result egress in
+their strips and in the south strip's west and east halves, one with the
+spare height in the north strip with the same regions, and one with the
+spare height in the north strip without regions. The record under ``runs/``
+gives their slack, first-route overflow, global route length and pictures.
 
 Sizing
 ------
