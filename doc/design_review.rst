@@ -233,6 +233,137 @@ specification before release, as a block owner would, with these findings.
        net's via stacks and the M8 minimum step clear.
      - ``make ir-bumps`` at 50 and 35 um (``runs/signoff-wide.rst``)
 
+Four-lane review
+----------------
+
+The four-lane section of the plan ("Four-lane floorplan") was worked through
+against the requirement sections of the plan and the interface notes alone,
+with concrete cases: area and pin counts against the outline, the port-latency
+crossing, the BIST paths to the fourth lane's macros, scan balance, and the
+grid and IR drop with 18 macros. Severity here is error (the section's figure
+or claim was wrong), risk (a case that the section left unjudged) and note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The section kept the three-lane north strip of 3.3 um, while the
+       outline's setting is 2.16 um. 118 north pins and the clock roots were
+       then planned into a strip that the outline does not give.
+     - error
+     - The section gives the 2.16 um setting, the 2.77 um that stand north
+       of the stack once the leaves sit on the macro grid, and the 17.28 um
+       south strip.
+     - Global route with no overflow after rip-up and the router's zero
+       violations on the routed layout; the floorplan check of pin spans
+   * - F2
+     - The section had the dispatcher, the result egress and the match
+       engine's request side grow by a third. The four-lane netlist's strip
+       units grow by 17% (west 7%, east 27%): the stream table (64 tags) is
+       shared, not per lane.
+     - error
+     - The section gives the measured growth and names what is per lane.
+     - The floorplan step's unit areas (``runs/floorplan-four-lanes.rst``)
+   * - F3
+     - The strip area counted the side strips over the full core height and
+       the south strip under them both, so the strip units seemed to fit
+       their side strips; on their own the side strips would need 106% of
+       their area at 54%.
+     - error
+     - The section sums side and south strips once (7,185 um2 against 7,282
+       um2 needed) and says that about half the strip logic lies in the
+       south strip.
+     - ``make densities`` on the routed layout (south strip 65.3%, west
+       61.8%, east 59.6%)
+   * - F4
+     - The section put every result 27 um further from its port. Lane 0's
+       channel centre is 38.8 um further from the east core edge (27.2 um of
+       wider die and 11.6 um of narrower west strip), and its mid-die
+       register was assumed at the die's centre.
+     - error
+     - The section gives 38.8 um and states that the RTL fixes the cycles,
+       so the latency does not depend on where the mid-die register lands;
+       placement keeps lane 0's mid-die register and FIFO beside lane 0.
+     - ``test=latency`` at four lanes (11 cycles on lanes 0 to 3, loop 6);
+       ``make crossings`` (lane 0 to mid-die register, mid-die register to
+       FIFO, FIFO to ports)
+   * - F5
+     - The section named no budget for the result ports' paths inside the
+       block.
+     - note
+     - The section gives 1,000 - 500 - 30 = 470 ps before setup.
+     - ``make crossings`` (``m_result_ready`` and FIFO to result ports)
+   * - F6
+     - The match port's report buffer sits in a 7.08 um east strip beside
+       the match-list column; ``m_match_ready`` and the report's paths were
+       not judged.
+     - risk
+     - The section describes the match port's side; no change to the plan.
+     - ``make crossings`` (``m_match_ready``, match engine to port)
+   * - F7
+     - The other crossings that grow with the die (ingress to dispatcher,
+       dispatcher to lane 3, credit return, control to lanes and to the match
+       engine, BIST controller to lane 3) had no slack figure.
+     - risk
+     - No change to the plan.
+     - ``make crossings`` on the routed layout
+   * - F8
+     - The section placed the APB and BIST pins over the west strip, but at
+       0.384 um a slot they need more than the strip's 11.07 um.
+     - risk
+     - The section has them take slots from the west end of the north edge,
+       over the west strip and lane 0.
+     - The floorplan check of pin spans; the routed layout's pins
+   * - F9
+     - M9 straps at 12.61 um for each net could miss the 8.36 um class map,
+       leaving a macro with no strap of one net across it.
+     - risk
+     - The grid is anchored at each lane's class macro. The floorplan check
+       now tests that an M9 strap of each net crosses every macro, and fails
+       when the class macro is moved 4.32 um west
+       (``make check-floorplan-fault``).
+     - Floorplan check in CI and ``make signoff``
+   * - F10
+     - 18 macros draw 39 mW against 30 mW; the section judged no IR drop.
+     - risk
+     - No change to the plan.
+     - The sign-off's IR check; ``make ir-bumps`` at 50 and 35 um
+       (``runs/signoff-four-lanes.rst``)
+   * - F11
+     - The section's die growth over three lanes did not follow from its
+       own outline: 36,301 um2 against 28,615 um2 is 27% more.
+     - error
+     - The section gives 27%.
+     - The floorplan record of the four-lane flow
+   * - F12
+     - 7.8 um2 of cells in the north strip were not accounted for.
+     - note
+     - The section names them: pin buffers that the outline gives to the
+       north strip.
+     - The floorplan step's unit areas
+   * - F13
+     - The section mixed the parameter ``LANES`` with the define that sets
+       it, and the BIST section still put ``mbist_ctrl`` in the north strip.
+     - note
+     - The section names the define ``LORCA_LANES``; the BIST section puts
+       the controller at the north end of a lane channel.
+     - ``make densities`` and the placed unit picture
+   * - F14
+     - An integrator of the four-lane block finds no statement of the ID
+       value (``0x1DFA0104``), the widths of the result links
+       (``m_result_valid[3:0]``, ``m_result_data[103:0]``), ``BIST_FAIL``
+       bits 16 and 17 for the match lists, ``RULE_CMD.LANE`` 0 to 3, the
+       scan load time (6.67 us) or the macro places.
+     - note
+     - The integration notes' four-lane section gives them.
+     - ``test=apb`` and ``test=bist`` at four lanes in the sign-off's bench
+
 Changes after review
 --------------------
 
@@ -258,3 +389,8 @@ Changes after review
        north strip was thinned (C1). Latency, loop and per-lane
        rate do not depend on the lane count, and the testbench and the
        floorplan scripts take it from the design.
+   * - A four-lane level, ``lorca_dfa4``, is the same RTL with ``LANES`` = 4
+       (define ``LORCA_LANES``): 18 macros, 4 bytes a cycle with 24 streams.
+     - The engine row's bandwidth plan needs the specification's four lanes.
+       The three-lane block stays as released; F1 to F14 cover the four-lane
+       floorplan.

@@ -27,3 +27,31 @@ lorca_dfa,setup_slack_ns,0.055576
 lorca_dfa,synth_cells,43594
 lorca_dfa,timed_endpoints,93892
 lorca_dfa,wire_length_um,475924
+lorca_dfa4,bench_accept_all_bytes_per_cycle,1
+lorca_dfa4,bench_accept_all_reports_per_cycle,1
+lorca_dfa4,bench_burst_bytes_per_cycle,0.1667
+lorca_dfa4,bench_bytes_per_cycle,4
+lorca_dfa4,bench_cycles,1686
+lorca_dfa4,bench_lanes,4
+lorca_dfa4,bench_open64_bytes_per_cycle,4
+lorca_dfa4,bench_port_latency_cycles,11
+lorca_dfa4,bench_stalled_ahead_latency_cycles,11
+lorca_dfa4,bench_state_loop_cycles,6
+lorca_dfa4,bench_waiting_stream_cycles,84
+lorca_dfa4,bench_waiting_stream_passed,9
+lorca_dfa4,bench_window_from_ns,54375.5
+lorca_dfa4,bench_window_to_ns,56061.5
+lorca_dfa4,bytes_per_lane_cycle,1
+lorca_dfa4,cell_area_um2,10467.9
+lorca_dfa4,core_area_um2,34628.1
+lorca_dfa4,die_area_um2,36301.2
+lorca_dfa4,excepted_endpoints,700
+lorca_dfa4,exceptions,8
+lorca_dfa4,hold_slack_ns,0.005436
+lorca_dfa4,max_delays_ns,1
+lorca_dfa4,period_ns,1
+lorca_dfa4,power_mw,104.908
+lorca_dfa4,setup_slack_ns,0.034643
+lorca_dfa4,synth_cells,55552
+lorca_dfa4,timed_endpoints,118463
+lorca_dfa4,wire_length_um,557464
