@@ -316,3 +316,69 @@ the core in um2. A record of each run stands beside this table.
      - not run
      - not read
      - ``signoff-wide.rst``
+   * - four lanes, south strip free (chosen)
+     - ``885316a``
+     - 4
+     - global placement
+     - -39.7
+     - -1,039
+     - +2.3
+     - 8,073 first route; 0 after rip-up
+     - not run
+     - not read
+     - ``floorplan-four-lanes.rst``
+   * - four lanes, south strip regions
+     - ``885316a``
+     - 4
+     - global placement
+     - -83.4
+     - -1,917
+     - +4.8
+     - 108,618; 5,867 after rip-up
+     - not run
+     - not read
+     - ``floorplan-four-lanes.rst``
+   * - four lanes, north strip regions
+     - ``885316a``
+     - 4
+     - global placement
+     - -109.5
+     - -5,779
+     - +0.8
+     - 146,811; 18,230 after rip-up
+     - not run
+     - not read
+     - ``floorplan-four-lanes.rst``
+   * - four lanes, north strip free
+     - ``885316a``
+     - 4
+     - global placement
+     - -33.0
+     - -61
+     - +4.0
+     - 29,977; 0 after rip-up
+     - not run
+     - not read
+     - ``floorplan-four-lanes.rst``
+   * - four lanes, clean make signoff, then --record
+     - ``b11fae8``
+     - 4
+     - GDS, SIGNOFF PASS with --record, own checks pass; parent trial fails
+     - +34.6
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 10,468
+     - ``signoff-four-lanes.rst``
+   * - three lanes, clean make signoff
+     - ``b9170ee``
+     - 3
+     - GDS, SIGNOFF PASS, record within 2%, own checks pass
+     - +55.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 8,437
+     - ``signoff-four-lanes.rst``
