@@ -406,7 +406,8 @@ check-floorplan:
 
 # The same check on a copy of the placed DEF with every leaf-high macro
 # mirrored, which must fail, so the check is seen to catch a flipped macro,
-# and on a copy with lane 0's class macro moved 4.32 um west, off its VSS strap.
+# on a copy with lane 0's class macro moved 4.32 um west, off its VSS strap,
+# and on a copy with one M9 strap and one M9 pin box cut short.
 check-floorplan-fault: place
 	mkdir -p $(BUILD)/fault
 	sed 's/\(u_lane\.u_leaf_hi\.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) N ;/\1 FN ;/' \
@@ -426,6 +427,15 @@ check-floorplan-fault: place
 	@grep "FAIL" $(BUILD)/fault/check_floorplan_class.txt
 	@grep -q "^  FAIL  every macro crossed by an M9 strap of VDD and of VSS .*u_class.u_macro (VDD)" $(BUILD)/fault/check_floorplan_class.txt
 	@echo "check-floorplan-fault: the class macro moved off its VSS strap fails the check, as it must"
+	sed -e '0,/\(NEW M9 [0-9]* + SHAPE STRIPE ( [0-9]* [0-9]* ) ( [0-9]*\) [0-9]* )/s//\1 60000 )/' \
+	  -e '0,/\(+ LAYER M9 ( -*[0-9]* -*[0-9]* ) ( -*[0-9]*\) [0-9]* )/s//\1 0 )/' \
+	  $(BUILD)/place/lorca_dfa.def > $(BUILD)/fault/lorca_dfa_strap.def
+	CHECK_DEF=$(BUILD)/fault/lorca_dfa_strap.def CHECK_CONFIG="$(FLOW_SETTINGS)" CHECK_STAGE=place CHECK_CHAINS=1 \
+	  openroad -exit -no_splash -no_init -threads 8 scripts/check_floorplan.tcl > $(BUILD)/fault/check_floorplan_strap.txt 2>&1 || true
+	@grep "FAIL" $(BUILD)/fault/check_floorplan_strap.txt
+	@grep -q "^  FAIL  every M9 supply shape spans the core's height .* 1 short" $(BUILD)/fault/check_floorplan_strap.txt
+	@grep -q "^  FAIL  every M9 supply pin box spans the core's height (.* 1 short)" $(BUILD)/fault/check_floorplan_strap.txt
+	@echo "check-floorplan-fault: an M9 strap and a pin box cut short fail the check, as they must"
 
 # GATE-LEVEL SIMULATION of the final netlist, from unknown registers: a shift
 # through every scan chain at the shift period, and the control outputs after

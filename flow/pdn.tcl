@@ -222,6 +222,116 @@ foreach net_name {VDD VSS} {
   }
   puts "GRID: $net_name M8 straps joined across $closed gaps"
 }
+
+# WHOLE M9 STRAPS
+# Between the match-list column and the east core edge at four lanes the grid
+# builder draws a strap in pieces: 1.16 um squares 2.16 um apart, with 40 nm
+# slivers over the stacks at the strap's east edge, and none south of the
+# column. The pieces are supply pins, and a parent's grid reached few of
+# them. Each such group of pieces becomes one strap over the core's height,
+# as wide as the group, joined to every M8 strap of its net that crosses it
+# where no via stands. A grid without pieces is left as it is.
+set tall {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9 && [$box getWireShapeType] eq "STRIPE" &&
+          [$box getDY] > 0.9 * ($core_ury - $core_lly) * $dbu} {
+        lappend tall [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+if {[llength $tall] == 0} {
+  error "the core grid has no M9 strap over the core's height"
+}
+set strap_y0 [tcl::mathfunc::max {*}[lmap span $tall {lindex $span 0}]]
+set strap_y1 [tcl::mathfunc::min {*}[lmap span $tall {lindex $span 1}]]
+set join_gap [expr {round(0.1 * $dbu)}]
+set v8_clear [expr {round(0.1 * $dbu)}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set pieces {}
+  set m8_straps {}
+  set v8 {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} { set via [$box getTechVia] }
+        if {[[$via getBottomLayer] getName] eq "M8"} {
+          lappend v8 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      } elseif {[$box getTechLayer] eq $m9 && [$box getDY] < 0.9 * ($core_ury - $core_lly) * $dbu} {
+        lappend pieces $box
+      } elseif {[$box getTechLayer] eq $m8 && [$box getWireShapeType] eq "STRIPE"} {
+        lappend m8_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {[llength $pieces] == 0} {
+    continue
+  }
+  # groups of pieces that overlap or nearly touch in x
+  set groups {}
+  foreach box [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $pieces] {
+    if {[llength $groups] > 0 && [$box xMin] <= [lindex $groups end 1] + $join_gap} {
+      lset groups end 1 [expr {max([lindex $groups end 1], [$box xMax])}]
+    } else {
+      lappend groups [list [$box xMin] [$box xMax]]
+    }
+  }
+  set wire [[lindex $pieces 0] getSWire]
+  foreach box $pieces {
+    odb::dbSBox_destroy $box
+  }
+  set joined 0
+  foreach group $groups {
+    lassign $group x0 x1
+    odb::dbSBox_create $wire $m9 $x0 $strap_y0 $x1 $strap_y1 STRIPE
+    set cx [expr {($x0 + $x1) / 2}]
+    foreach strap $m8_straps {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sx0 > $x0 || $sx1 < $x1 || $sy1 - $sy0 != 2 * $half_width} { continue }
+      set free 1
+      foreach cut $v8 {
+        if {[lindex $cut 2] <= $x0 || [lindex $cut 0] >= $x1} { continue }
+        if {[lindex $cut 1] < $sy1 + $v8_clear && [lindex $cut 3] > $sy0 - $v8_clear} { set free 0; break }
+      }
+      if {$free} {
+        odb::dbSBox_create $wire $template_via [expr {$cx + $template_dx}] [expr {($sy0 + $sy1) / 2 + $template_dy}] STRIPE
+        lappend v8 [list $x0 $sy0 $x1 $sy1]
+        incr joined
+      }
+    }
+  }
+  # the net's pin takes the whole straps in place of the pieces
+  set bterm [$block findBTerm $net_name]
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set inside 0
+      foreach group $groups {
+        if {$layer eq $m9 && [$box xMin] >= [lindex $group 0] && [$box xMax] <= [lindex $group 1]} { set inside 1 }
+      }
+      if {!$inside} {
+        lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  foreach group $groups {
+    lappend boxes [list $m9 [lindex $group 0] $strap_y0 [lindex $group 1] $strap_y1]
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach box $boxes {
+    odb::dbBox_create $bpin {*}$box
+  }
+  $bpin setPlacementStatus FIRM
+  puts "GRID: $net_name M9 pieces joined: [llength $pieces] pieces into [llength $groups] straps, $joined vias to M8"
+}
+
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name built -existing

@@ -261,14 +261,18 @@ check [dict exists $straps M9] "M9 carries the top supply straps"
 
 # Every macro needs an M9 strap of each net that crosses it from south to north.
 set m9_straps {}
+set m9_shapes {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
   }
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$box getDX]} {
-        lappend m9_straps [list [$net getName] [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend m9_shapes [list [$net getName] [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        if {[$box getDY] > [$box getDX]} {
+          lappend m9_straps [list [$net getName] [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
       }
     }
   }
@@ -288,6 +292,34 @@ foreach inst $macros {
   }
 }
 check [expr {[llength $unfed] == 0}] "every macro crossed by an M9 strap of VDD and of VSS [lrange $unfed 0 3]"
+# Every M9 supply shape is a whole strap over the core's height, and so is
+# every M9 box of the supply pins: a parent's grid lands on straps, and a
+# strap drawn in pieces left most of them unreached.
+set short {}
+foreach strap $m9_shapes {
+  lassign $strap net x0 x1 y0 y1
+  if {$y1 - $y0 < 0.9 * [$core dy]} {
+    lappend short "$net [format %.3f [expr {$x0 / $dbu}]]-[format %.3f [expr {$x1 / $dbu}]] ([format %.3f [expr {$y0 / $dbu}]]-[format %.3f [expr {$y1 / $dbu}]])"
+  }
+}
+set short_pins 0
+set m9_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M9"} {
+        incr m9_pins
+        if {[$box getDY] < 0.9 * [$core dy]} { incr short_pins }
+      }
+    }
+  }
+}
+check [expr {[llength $m9_shapes] > 0 && [llength $short] == 0}] \
+  "every M9 supply shape spans the core's height ([llength $m9_shapes] shapes, [llength $short] short) [lrange $short 0 3]"
+check [expr {$m9_pins > 0 && $short_pins == 0}] "every M9 supply pin box spans the core's height ($m9_pins boxes, $short_pins short)"
 set pin_layers [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
