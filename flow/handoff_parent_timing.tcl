@@ -203,6 +203,7 @@ proc report_arrival {text part pin} {
 # clock that the mode does not have, are left out.
 set block_db [ord::get_db_block]
 set trial_pins {}
+set stand_in_clocks [dict create]
 foreach block {u_dfa0 u_dfa1} {
   foreach iterm [[$block_db findInst $block] getITerms] {
     set net [$iterm getNet]
@@ -214,17 +215,50 @@ foreach block {u_dfa0 u_dfa1} {
       if {[$other getInst] ne [$iterm getInst] && [[[$other getInst] findITerm CLK] getNet] ne "NULL" &&
           [[[[$other getInst] findITerm CLK] getNet] getName] in $clock_names} {
         lappend trial_pins "$block/$pin"
+        dict set stand_in_clocks "$block/$pin" [[[[$other getInst] findITerm CLK] getNet] getName]
       }
     }
   }
 }
 set trial_pins [lsort -unique $trial_pins]
+
+# The clocks of the mode whose pin on the block has an arc of the model to
+# the block pin: a setup and hold check of an input, a clock-to-output arc
+# of an output
+proc arc_clocks {pin} {
+  global clock_names
+  set inst [lindex [split $pin /] 0]
+  set found {}
+  foreach clock $clock_names {
+    set clock_pin [get_pins -quiet $inst/$clock]
+    if {[llength $clock_pin] == 0} {
+      continue
+    }
+    if {[llength [get_timing_edges -from $clock_pin -to [get_pins $pin]]] > 0} {
+      lappend found $clock
+    }
+  }
+  return $found
+}
+
+# A pin without a path from or to its stand-in fails, unless the model times
+# it against another clock of the mode than the stand-in's: the path then
+# crosses between asynchronous clocks, and the arc is there. At four lanes
+# scan chain 0 starts at an APB register, so in functional mode the model
+# times scan_in[0] against pclk, while its stand-in runs on clk.
 set missing 0
 foreach pin $trial_pins {
   foreach delay {max min} {
     if {[model_report $pin $delay] eq ""} {
-      puts "PARENT ARC MISSING: $pin has no $delay path through the $mode model at the $corner corner"
-      incr missing
+      set stand_in_clock [dict get $stand_in_clocks $pin]
+      set others [lmap clock [arc_clocks $pin] {expr {$clock ne $stand_in_clock ? $clock : [continue]}}]
+      if {[llength $others] > 0} {
+        puts "PARENT ARC ON ANOTHER CLOCK: $pin has no $delay path from its stand-in on $stand_in_clock, and the $mode model\
+          times it against [join $others {, }] at the $corner corner"
+      } else {
+        puts "PARENT ARC MISSING: $pin has no $delay path through the $mode model at the $corner corner"
+        incr missing
+      }
     }
   }
 }
