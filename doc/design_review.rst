@@ -363,6 +363,20 @@ or claim was wrong), risk (a case that the section left unjudged) and note.
      - note
      - The integration notes' four-lane section gives them.
      - ``test=apb`` and ``test=bist`` at four lanes in the sign-off's bench
+   * - F15
+     - Found by the hand-off's parent trial, not by the review: the grid
+       builder drew the VSS strap between the match-list column and the east
+       core edge as 79 pieces (1.16 um squares and 40 nm slivers), each a
+       supply pin; the parent's grid joined 22 of 97 VSS shapes, and 150
+       pins or straps stayed unreached. The sign-off's grid, IR, DRC and LVS
+       checks passed with it.
+     - error
+     - The grid script joins such pieces into one strap over the core's
+       height with vias to the M8 mesh; the floorplan check fails on any M9
+       supply shape or pin box shorter than the core, and on a fault copy
+       with one strap and one pin box cut short.
+     - ``make lorca_dfa4-handoff`` (parent trial: 19 of 19 straps of each
+       net joined); floorplan check in CI; ``make check-floorplan-fault``
 
 Changes after review
 --------------------
@@ -394,3 +408,7 @@ Changes after review
      - The engine row's bandwidth plan needs the specification's four lanes.
        The three-lane block stays as released; F1 to F14 cover the four-lane
        floorplan.
+   * - The grid's east VSS strap at four lanes is one strap over the core's
+       height, 1.28 um wide.
+     - F15: the parent could not reach a strap drawn in pieces. The
+       three-lane grid is unchanged, byte for byte in the floorplan DEF.

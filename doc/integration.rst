@@ -406,3 +406,225 @@ trial reports it unreached), a slow model without the arcs of
 The trial compares the model with the sign-off of the same final DEF, so
 ``make handoff`` needs ``make signoff`` first and fails when the sign-off
 judged another layout.
+
+Four-lane level
+---------------
+
+The four-lane level ``lorca_dfa4`` is the same RTL with ``LANES`` = 4 (define
+``LORCA_LANES``), built by ``make lorca_dfa4-TARGET`` into
+``build/lorca_dfa4/``; ``make lorca_dfa4-handoff`` writes the same views as
+above into ``build/lorca_dfa4/handoff/``. Everything above holds for it except
+what this section gives. Unless a row names another run, the figures come
+from the layout of commit ``8c08b69``, its sign-off (``signoff run
+signoff/lorca_dfa4.toml``, SIGNOFF PASS) and ``make lorca_dfa4-handoff`` at
+commit ``1d64fd5``, which changes no input of the layout.
+
+Ports and registers
+~~~~~~~~~~~~~~~~~~~
+
+=================================  ============================================
+Item                               Four lanes
+=================================  ============================================
+``ID``                             ``0x1DFA0104``
+Result links                       ``m_result_valid[3:0]``,
+                                   ``m_result_ready[3:0]``,
+                                   ``m_result_data[103:0]`` (lane *i* in bits
+                                   ``26*i+25:26*i``)
+Ports                              471
+Streams walked at once             24 (``6*LANES``)
+``RULE_CMD.LANE``                  0 to 3
+``BIST_FAIL``                      18 bits: four a lane from lane 0, then bit
+                                   16 the low and bit 17 the high match list
+Scan                               12 chains of 1,333 to 1,334 flops; a load
+                                   takes 1,334 cycles at 200 MHz, 6.67 us
+=================================  ============================================
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 240.95 x 150.66 um (1.599:1, 36,301 um2) and the core 236.63 x
+146.34 um, inset 2.16 um on every side (floorplan record of ``make
+lorca_dfa4-handoff``). The four lanes stand side by side as at three lanes;
+the leaf macros stand 17.28 um above the core's south edge, which leaves a
+south strip under them, the north row (node, class and low match list) at
+y = 103.73 um, and the high match list under the low one at x = 214.99 um.
+The macro places are in the ``BIST_FAIL`` table below.
+
+==========================  ======  =====  ======================================
+Interface                   Edge    Layer  Span along the edge (um)
+==========================  ======  =====  ======================================
+``s_axis_*`` (94 pins)      west    M4     17.42 to 133.25
+``m_result_*`` (112)        east    M4     3.41 to 60.19, lane by lane from the
+                                           south
+``m_match_*`` (145)         east    M4     62.74 to 144.43, beside the match
+                                           lists
+``pclk``, ``presetn``       north   M5     2.35 and 2.74
+``apb_*`` (85)              north   M5     3.12 to 35.38
+``bist_*`` (3)              north   M5     35.76 to 36.53
+``clk``, ``rst_n``          north   M5     119.86 and 120.24
+``scan_*`` (26)             north   M5     36.91 to 229.30
+==========================  ======  =====  ======================================
+
+The south edge has no pins.
+
+Supply
+~~~~~~
+
+VDD and VSS are pins on 19 M9 straps each, every one over the core's whole
+height. The easternmost VSS strap, between the match-list column and the
+east core edge, is 1.28 um wide; the others are 1.2 um. The grid builder
+first drew that strap in 79 pieces, and the grid script now joins them (the
+floorplan check fails on a strap or pin box that is shorter than the core).
+
+The sign-off's IR analysis, with every M9 pin held at the supply, gives the
+block's own drop: 1.66% on VDD (11.6 mV, at the clock root buffer) and 1.40%
+on VSS (9.8 mV, at a clock buffer in the east strip south of the match lists). Fed from the bump
+array described above (``make lorca_dfa4-ir-bumps BUMP_PITCH=...`` on the
+same layout):
+
+===========  ====================================  ====================================
+Bump pitch   VDD                                   VSS
+===========  ====================================  ====================================
+50 um        2.94% (20.6 mV), high match-list      3.63% (25.4 mV), an output buffer
+             macro                                 at the north-east corner: fails
+35 um        1.91% (13.4 mV), clock root buffer    1.83% (12.8 mV), lane 0 class macro
+===========  ====================================  ====================================
+
+The parent must feed each rail of the four-lane block from bumps at 35 um or
+closer, or from a grid that contacts every M9 strap at least as densely. At
+50 um the block alone takes more than the whole 3% budget on VSS: the bump
+array leaves the north-east corner and the east strap without a near bump.
+The macros' currents are assumed as at three lanes, so the figures are
+estimates.
+
+Port budgets, latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, the port budgets and the reset rules are those of the three-lane
+block above; the four-lane sign-off closed every port with them. The
+tightest port paths at SS (``make lorca_dfa4-crossings``) are
+``m_result_ready[0]`` into lane 0's result FIFO, +30.5 ps, and
+``m_match_ready`` into the match engine, +43.8 ps. The sign-off's bench run
+at four lanes measured at the ports:
+
+=====================================  ===========================================
+Figure                                 Value
+=====================================  ===========================================
+Port latency at an idle lane           11 ``clk`` cycles on every lane (0 to 3)
+Per-stream state loop                  6 cycles a byte
+Throughput                             4.000 bytes a cycle with 24 streams
+                                       interleaved at the port; 4.000 with 64
+                                       open tags
+Match reports                          1.000 a cycle with every byte accepting
+=====================================  ===========================================
+
+Scan and BIST
+~~~~~~~~~~~~~
+
+Chain 0 starts at an APB register (``u_apb_slave.req_addr[0]``), so the
+functional model times ``scan_in[0]`` against ``pclk``; the parent times
+scan with the shift model, where every chain runs on ``clk``. The chains in
+the final layout (``lorca_dfa_scan.txt``):
+
+=====  =====  ==========  =====================
+Chain  Flops  Inversions  ``scan_out[i]``
+=====  =====  ==========  =====================
+0      1333   1333        inverted
+1      1334   1342        not inverted
+2      1334   1342        not inverted
+3      1334   1340        not inverted
+4      1334   1340        not inverted
+5      1334   1338        not inverted
+6      1333   1337        inverted
+7      1334   1336        not inverted
+8      1334   1340        not inverted
+9      1334   1334        not inverted
+10     1334   1336        not inverted
+11     1334   1336        not inverted
+=====  =====  ==========  =====================
+
+``make lorca_dfa4-handoff`` traced each bit of ``BIST_FAIL`` back to its
+collar as described above:
+
+===  ===================================  ===================  ================  ======
+Bit  Macro                                Cell                 Placed at (um)    Orient
+===  ===================================  ===================  ================  ======
+0    ``gen_lane[0].u_lane.u_class``       ``fakeram7_256x32``  (55.31, 103.73)   R0
+1    ``gen_lane[0].u_lane.u_node``        ``fakeram_256x64``   (13.23, 103.73)   MY
+2    ``gen_lane[0].u_lane.u_leaf_lo``     ``fakeram_256x128``  (13.23, 19.44)    MY
+3    ``gen_lane[0].u_lane.u_leaf_hi``     ``fakeram_256x128``  (46.95, 19.44)    R0
+4    ``gen_lane[1].u_lane.u_class``       ``fakeram7_256x32``  (105.75, 103.73)  R0
+5    ``gen_lane[1].u_lane.u_node``        ``fakeram_256x64``   (63.67, 103.73)   MY
+6    ``gen_lane[1].u_lane.u_leaf_lo``     ``fakeram_256x128``  (63.67, 19.44)    MY
+7    ``gen_lane[1].u_lane.u_leaf_hi``     ``fakeram_256x128``  (97.39, 19.44)    R0
+8    ``gen_lane[2].u_lane.u_class``       ``fakeram7_256x32``  (156.19, 103.73)  R0
+9    ``gen_lane[2].u_lane.u_node``        ``fakeram_256x64``   (114.11, 103.73)  MY
+10   ``gen_lane[2].u_lane.u_leaf_lo``     ``fakeram_256x128``  (114.11, 19.44)   MY
+11   ``gen_lane[2].u_lane.u_leaf_hi``     ``fakeram_256x128``  (147.83, 19.44)   R0
+12   ``gen_lane[3].u_lane.u_class``       ``fakeram7_256x32``  (206.63, 103.73)  R0
+13   ``gen_lane[3].u_lane.u_node``        ``fakeram_256x64``   (164.55, 103.73)  MY
+14   ``gen_lane[3].u_lane.u_leaf_lo``     ``fakeram_256x128``  (164.55, 19.44)   MY
+15   ``gen_lane[3].u_lane.u_leaf_hi``     ``fakeram_256x128``  (198.27, 19.44)   R0
+16   ``u_match_engine.u_list_lo``         ``fakeram_256x64``   (214.99, 103.73)  MY
+17   ``u_match_engine.u_list_hi``         ``fakeram_256x64``   (214.99, 61.44)   MY
+===  ===================================  ===================  ================  ======
+
+A march covers the 18 macros at once in 2,560 operations, as at three lanes.
+
+Parent trial
+~~~~~~~~~~~~
+
+The same trial as above, built from the four-lane views: a parent of
+557.28 x 165.78 um with the blocks at x = 25.92 and 289.44 um, 22.57 um
+apart, and the north channel 10.80 um above them.
+
+=============================  ===========================================
+Check                          Result
+=============================  ===========================================
+Signal pins reached            42 of 42, no wire across a block
+Clock pins                     ``clk`` and ``pclk`` reach both blocks
+Supply straps joined           38 of 38 on each block (19 VDD, 19 VSS)
+Router violations left         none
+=============================  ===========================================
+
+Times in ps after the clock edge at the block's clock pin, as above:
+
+======  ====  ======================  ================  ======  ==========  ==========
+Mode    PVT   Pin                     Figure            Parent  Sign-off    Difference
+======  ====  ======================  ================  ======  ==========  ==========
+func    SS    ``s_axis_tkeep[7]``     latest arrival    792.7   792.2       +0.5
+func    SS    ``s_axis_tkeep[7]``     earliest change   167.1   175.9 (e)   -8.8
+func    SS    ``m_result_data[0]``    clock-to-out max  547.0   562.7 (e)   -15.7
+func    SS    ``m_result_data[0]``    clock-to-out min  519.5   549.9       -30.4
+func    SS    ``apb_psel``            latest arrival    9597.0  9629.6      -32.6
+func    SS    ``apb_paddr[0]``        earliest change   79.9    94.5 (e)    -14.6
+func    FF    ``s_axis_tkeep[7]``     latest arrival    907.2   905.3       +1.9
+func    FF    ``s_axis_tkeep[7]``     earliest change   117.4   116.9       +0.5
+func    FF    ``m_result_data[0]``    clock-to-out max  300.9   307.2       -6.3
+func    FF    ``m_result_data[0]``    clock-to-out min  292.0   306.2       -14.2
+func    FF    ``apb_psel``            latest arrival    9816.7  9828.8      -12.1
+func    FF    ``apb_paddr[0]``        earliest change   66.2    73.4 (e)    -7.2
+shift   SS    ``scan_en``             latest arrival    4412.0  4431.3      -19.3
+shift   SS    ``scan_en``             earliest change   161.4   170.2 (e)   -8.8
+shift   SS    ``scan_in[0]``          latest arrival    5067.0  5075.0      -8.0
+shift   SS    ``scan_in[0]``          earliest change   181.9   194.0 (e)   -12.1
+shift   SS    ``scan_out[0]``         clock-to-out max  368.9   374.6 (e)   -5.7
+shift   SS    ``scan_out[0]``         clock-to-out min  362.4   387.4       -25.0
+shift   FF    ``scan_en``             latest arrival    4684.4  4685.4      -1.0
+shift   FF    ``scan_en``             earliest change   99.8    99.0        +0.8
+shift   FF    ``scan_in[0]``          latest arrival    5044.4  5047.1      -2.7
+shift   FF    ``scan_in[0]``          earliest change   126.5   128.6       -2.1
+shift   FF    ``scan_out[0]``         clock-to-out max  215.1   209.4       +5.7
+shift   FF    ``scan_out[0]``         clock-to-out min  207.2   222.7       -15.4
+======  ====  ======================  ================  ======  ==========  ==========
+
+No arc is missing. In functional mode ``scan_in[0]`` has no path from its
+stand-in, which runs on ``clk``, because the model times it against
+``pclk``; the trial reports it as such and checks that the arc is there.
+The fast model's clock-to-output of ``m_result_data[0]`` is 301 ps against
+547 ps in the slow one. The differences have the causes given above; the
+largest, -32.6 ps on ``apb_psel`` at SS, is an input's latest arrival, where
+the parent's figure is the safer one. Hold figures agree within 15 ps, and
+the parent should keep a hold margin of its own at the block's pins.
+``make lorca_dfa4-handoff-fault`` fails each check on its broken input, as at
+three lanes.

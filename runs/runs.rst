@@ -382,3 +382,16 @@ the core in um2. A record of each run stands beside this table.
      - 0
      - 8,437
      - ``signoff-four-lanes.rst``
+   * - four lanes, whole east VSS strap, rebuilt; sign-off with --record,
+       own checks, hand-off, bump study 50 and 35 um
+     - ``8c08b69`` (hand-off ``1d64fd5``)
+     - 4
+     - GDS, SIGNOFF PASS with --record, own checks pass, parent trial
+       passes; bumps at 50 um fail VSS (3.63%), 35 um pass
+     - +33.6
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 10,468
+     - ``signoff-four-lanes.rst``

@@ -51,7 +51,7 @@ lorca_dfa4,hold_slack_ns,0.005436
 lorca_dfa4,max_delays_ns,1
 lorca_dfa4,period_ns,1
 lorca_dfa4,power_mw,104.908
-lorca_dfa4,setup_slack_ns,0.034643
+lorca_dfa4,setup_slack_ns,0.033645
 lorca_dfa4,synth_cells,55552
 lorca_dfa4,timed_endpoints,118463
 lorca_dfa4,wire_length_um,557464
