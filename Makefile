@@ -404,6 +404,15 @@ check-floorplan:
 	@grep -v "^\[INFO\|^read\|^OpenROAD\|^Features\|^This program\|^Components" $(BUILD)/$(STAGE)/check_floorplan.txt
 	@grep -q "^FLOORPLAN CHECK PASS" $(BUILD)/$(STAGE)/check_floorplan.txt
 
+# CHECK_FAULT NAME: the floorplan check on $(BUILD)/fault/lorca_dfa_NAME.def,
+# which must fail, its report in $(BUILD)/fault/check_floorplan_NAME.txt
+define CHECK_FAULT
+	CHECK_DEF=$(BUILD)/fault/lorca_dfa_$(1).def CHECK_CONFIG="$(FLOW_SETTINGS)" CHECK_STAGE=place CHECK_CHAINS=1 \
+	  openroad -exit -no_splash -no_init -threads 8 scripts/check_floorplan.tcl > $(BUILD)/fault/check_floorplan_$(1).txt 2>&1 || true
+	@grep "FAIL" $(BUILD)/fault/check_floorplan_$(1).txt
+	@grep -q "^FLOORPLAN CHECK FAIL" $(BUILD)/fault/check_floorplan_$(1).txt
+endef
+
 # The same check on a copy of the placed DEF with every leaf-high macro
 # mirrored, which must fail, so the check is seen to catch a flipped macro,
 # on a copy with lane 0's class macro moved 4.32 um west, off its VSS strap,
@@ -411,28 +420,21 @@ check-floorplan:
 check-floorplan-fault: place
 	mkdir -p $(BUILD)/fault
 	sed 's/\(u_lane\.u_leaf_hi\.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) N ;/\1 FN ;/' \
-	  $(BUILD)/place/lorca_dfa.def > $(BUILD)/fault/lorca_dfa.def
-	@! cmp -s $(BUILD)/place/lorca_dfa.def $(BUILD)/fault/lorca_dfa.def || { echo "check-floorplan-fault: no macro flipped"; exit 1; }
-	CHECK_DEF=$(BUILD)/fault/lorca_dfa.def CHECK_CONFIG="$(FLOW_SETTINGS)" CHECK_STAGE=place CHECK_CHAINS=1 \
-	  openroad -exit -no_splash -no_init -threads 8 scripts/check_floorplan.tcl > $(BUILD)/fault/check_floorplan.txt 2>&1 || true
-	@grep "FAIL" $(BUILD)/fault/check_floorplan.txt
-	@grep -q "^  FAIL  .*u_leaf_hi.u_macro is MY" $(BUILD)/fault/check_floorplan.txt
-	@grep -q "^FLOORPLAN CHECK FAIL" $(BUILD)/fault/check_floorplan.txt
+	  $(BUILD)/place/lorca_dfa.def > $(BUILD)/fault/lorca_dfa_flip.def
+	@! cmp -s $(BUILD)/place/lorca_dfa.def $(BUILD)/fault/lorca_dfa_flip.def || { echo "check-floorplan-fault: no macro flipped"; exit 1; }
+	$(call CHECK_FAULT,flip)
+	@grep -q "^  FAIL  .*u_leaf_hi.u_macro is MY" $(BUILD)/fault/check_floorplan_flip.txt
 	@echo "check-floorplan-fault: the flipped macro fails the check, as it must"
 	awk '/gen_lane\\\[0\\\]\.u_lane\.u_class\.u_macro fakeram7_256x32 \+ FIXED/ { $$7 -= 4320 } { print }' \
 	  $(BUILD)/place/lorca_dfa.def > $(BUILD)/fault/lorca_dfa_class.def
 	@! cmp -s $(BUILD)/place/lorca_dfa.def $(BUILD)/fault/lorca_dfa_class.def || { echo "check-floorplan-fault: no macro moved"; exit 1; }
-	CHECK_DEF=$(BUILD)/fault/lorca_dfa_class.def CHECK_CONFIG="$(FLOW_SETTINGS)" CHECK_STAGE=place CHECK_CHAINS=1 \
-	  openroad -exit -no_splash -no_init -threads 8 scripts/check_floorplan.tcl > $(BUILD)/fault/check_floorplan_class.txt 2>&1 || true
-	@grep "FAIL" $(BUILD)/fault/check_floorplan_class.txt
+	$(call CHECK_FAULT,class)
 	@grep -q "^  FAIL  every macro crossed by an M9 strap of VDD and of VSS .*u_class.u_macro (VDD)" $(BUILD)/fault/check_floorplan_class.txt
 	@echo "check-floorplan-fault: the class macro moved off its VSS strap fails the check, as it must"
 	sed -e '0,/\(NEW M9 [0-9]* + SHAPE STRIPE ( [0-9]* [0-9]* ) ( [0-9]*\) [0-9]* )/s//\1 60000 )/' \
 	  -e '0,/\(+ LAYER M9 ( -*[0-9]* -*[0-9]* ) ( -*[0-9]*\) [0-9]* )/s//\1 0 )/' \
 	  $(BUILD)/place/lorca_dfa.def > $(BUILD)/fault/lorca_dfa_strap.def
-	CHECK_DEF=$(BUILD)/fault/lorca_dfa_strap.def CHECK_CONFIG="$(FLOW_SETTINGS)" CHECK_STAGE=place CHECK_CHAINS=1 \
-	  openroad -exit -no_splash -no_init -threads 8 scripts/check_floorplan.tcl > $(BUILD)/fault/check_floorplan_strap.txt 2>&1 || true
-	@grep "FAIL" $(BUILD)/fault/check_floorplan_strap.txt
+	$(call CHECK_FAULT,strap)
 	@grep -q "^  FAIL  every M9 supply shape spans the core's height .* 1 short" $(BUILD)/fault/check_floorplan_strap.txt
 	@grep -q "^  FAIL  every M9 supply pin box spans the core's height (.* 1 short)" $(BUILD)/fault/check_floorplan_strap.txt
 	@echo "check-floorplan-fault: an M9 strap and a pin box cut short fail the check, as they must"
