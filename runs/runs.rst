@@ -395,3 +395,40 @@ the core in um2. A record of each run stands beside this table.
      - 0
      - 10,468
      - ``signoff-four-lanes.rst``
+   * - release 1.1, three lanes, clean make signoff with --release, hand-off
+     - ``6b7d136``
+     - 3
+     - GDS, SIGNOFF PASS with --release (record within 2%), own checks
+       pass, parent trial passes
+     - +55.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 8,437
+     - ``signoff-four-lanes.rst``
+   * - release 1.1, four lanes, clean make lorca_dfa4-signoff with
+       --release, hand-off
+     - ``6b7d136``
+     - 4
+     - GDS, SIGNOFF PASS with --release (record within 2%), own checks
+       pass, parent trial passes; final DEF equal to that of ``8c08b69``
+     - +33.6
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 10,468
+     - ``signoff-four-lanes.rst``
+   * - release 1.1, CI (.ci/run)
+     - ``6b7d136``
+     - 3 and 4
+     - global placement, equivalence, early and floorplan checks; passed
+       in 467 s
+     - -89.4; -39.7 (at global placement)
+     - -958; -1,039
+     - +1.1; +2.3
+     - not read
+     - not run
+     - not read
+     - ``signoff-four-lanes.rst``

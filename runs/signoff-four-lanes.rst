@@ -4,6 +4,65 @@ Four-lane sign-off
 Runs of the four-lane level ``lorca_dfa4`` on clean clones (empty HOME,
 fixed thread counts). Figures come from the run named in each section.
 
+Release 1.1: clean builds of ``6b7d136``
+----------------------------------------
+
+One clean clone of the release commit ``6b7d136`` (empty HOME, the lock
+folder beside it), both levels in turn, one sign-off at a time, 8 threads:
+
+- ``make signoff SIGNOFF_RECORD=--release``: the three-lane layout rebuilt
+  from nothing, SIGNOFF PASS, the figures within 2% of the rows in
+  ``runs/signoff.csv``; own checks passed. Its figures equal release 1.0's
+  (setup +55.6 ps at SS, hold +7.7 ps at FF in shift mode, 8,436.9 um2 of
+  cells, 81.9 mW), and ``make handoff`` wrote the same views as release 1.0
+  except the GDS, whose checksum differs, and its parent trial passed
+  (``runs/release-1.1-manifest.txt``).
+- ``make lorca_dfa4-signoff SIGNOFF_RECORD=--release``: the four-lane
+  layout rebuilt from nothing, SIGNOFF PASS, record within 2%; own checks
+  passed. Its final DEF is byte for byte the DEF of the ``8c08b69`` layout
+  below, so that section's figures, bump study and worst paths hold for it.
+  ``make lorca_dfa4-handoff`` passed its parent trial
+  (``runs/release-1.1-manifest-four-lanes.txt``).
+
+Excerpts::
+
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF PASS lorca_dfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SCAN SHIFT PASS: 12 chains, 2132 edges at 5.0 ns
+    signoff: PASS
+
+    PASS  slack        54 of 54 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed, 660 s
+            note: survivor 15 (all): rtl/clock_gate.sv:9: gen_lane[0].u_lane.gen_slot[0].gen_entry[0].u_entry_gate.test_enable inverted at pin SE of gen_lane[1].u_lane.u_leaf_hi.u_bypass_gate.u_icg
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF PASS lorca_dfa4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SCAN SHIFT PASS: 12 chains, 2684 edges at 5.0 ns
+    XCHECK PASS: 7 control outputs known, APB read and refused write settled, at 845.3 ns
+    signoff: PASS
+
+    PARENT ROUTE PASS: 42 signal pins, both clocks and every supply strap reached   (both levels)
+    PARENT TIMING PASS: 40 trial pins timed through the func model at SS            (both levels)
+
+The surviving mutant is the one listed for release 1.0: a scan bypass clock
+gate's test enable, which the interface's constraints on ``scan_mode``
+leave unobservable at the ports.
+
+CI (``.ci/run``, with CI set, an empty HOME and no lock folder) on another
+clean clone of ``6b7d136`` passed in 467 s: both levels' RTL checks, flow to
+global placement, equivalence (EQUIVALENT at three and at four lanes), the
+early check and the floorplan check, and the three floorplan fault copies
+failing as they must. The lock check is not applicable there.
+
+.. image:: floorplan-grid-four-lanes.png
+   :width: 600
+   :alt: Four-lane floorplan with M4, M8 and M9: 18 macros and 19 straps of each net
+
+``floorplan-grid-four-lanes.png`` is the floorplan stage's picture (M4, M8
+and M9) of the clean four-lane build of ``6b7d136``, reduced to 900 pixels:
+the easternmost strap, right of the match-list column, now runs the whole
+height of the core.
+
 Layout of ``8c08b69``: the whole east strap
 -------------------------------------------
 
@@ -209,4 +268,5 @@ Its figures equal release 1.0's: func setup at SS +55.6 ps, hold at FF +8.6
 ps, 8,436.9 um2 of standard cells.
 
 ``final-units-four-lanes.png`` is the unit picture of the final layout of
-the clean build of ``b11fae8`` (``scripts/picture_units.py``).
+the clean build of ``b11fae8`` (``scripts/picture_units.py``); the clean
+build of ``6b7d136`` drew the same picture, byte for byte.
