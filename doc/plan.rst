@@ -766,6 +766,10 @@ BIST, scan, clock tree and supply
   against 30 mW, so the macro power density rises by 2.5%, and each M9 strap
   carries about 15% more current on average (18.8 straps a net against
   16.6), while a strap over a lane carries what it did at three lanes.
+  Every strap runs the core's whole height: between the match-list column
+  and the east core edge the grid builder draws the last VSS strap in
+  pieces, and the grid script joins them into one strap, 1.28 um wide (review
+  finding F15), so that each net has 19 straps for the parent to land on.
 
 Pins
 
