@@ -43,7 +43,7 @@ SYNTH_INPUTS = $(SYNTH_SETTINGS) $(RTL_FILES) $(SYNTH_SCRIPT) constraints/flow.s
 FLOORPLAN_INPUTS = $(BUILD)/synth/lorca_dfa.v $(FLOW_SETTINGS) flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/rc.tcl flow/write_def.tcl flow/picture.tcl constraints/flow.sdc \
   scripts/check_floorplan.tcl flow/kit_views.tcl
-PLACE_INPUTS = $(BUILD)/floorplan/lorca_dfa.def $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/rc.tcl flow/views.tcl \
+PLACE_INPUTS = $(BUILD)/floorplan/lorca_dfa.def $(FLOW_SETTINGS) flow/post_place.tcl flow/spares.tcl flow/spare_mix.tcl flow/scan_stitch.tcl flow/rc.tcl flow/views.tcl \
   flow/check_place.tcl flow/report_timing.tcl flow/write_def.tcl flow/picture.tcl constraints/flow.sdc constraints/func.sdc constraints/bist.sdc \
   constraints/shift.sdc scripts/check_floorplan.tcl flow/kit_views.tcl scripts/cell_mix.tcl
 MODE_SDC = constraints/flow.sdc constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
@@ -525,7 +525,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_OUT := $(LEVEL_DIR)/signoff
 
-.PHONY: lock function early ci signoff signoff-timing own-checks crossings densities ir-bumps worst-paths
+.PHONY: lock function early ci signoff signoff-timing own-checks crossings densities ir-bumps worst-paths spares spares-fault
 
 lock:
 	$(SIGNOFF) lock
@@ -582,6 +582,7 @@ own-checks:
 	$(MAKE) --no-print-directory bist-sim
 	$(MAKE) --no-print-directory crossings
 	$(MAKE) --no-print-directory densities
+	$(MAKE) --no-print-directory spares
 
 # Cell area over free area in each lane channel and strip of the final
 # layout, for the run records
@@ -589,6 +590,28 @@ densities:
 	DENSITY_DEF=$(BUILD)/final/lorca_dfa.def openroad -exit -no_splash -no_init -threads 8 scripts/region_density.tcl \
 	  > $(BUILD)/final/densities.txt 2>&1 || { tail $(BUILD)/final/densities.txt; exit 1; }
 	@grep "^DENSITY" $(BUILD)/final/densities.txt
+
+# Spare groups of a layout: the whole mix in every group, the free spares
+# tied and open, SPARE_USED of them in use, and the reach from each register
+SPARE_USED ?= 0
+SPARE_STAGE ?= final
+spares:
+	SPARE_DEF=$(BUILD)/$(SPARE_STAGE)/lorca_dfa.def SPARE_USED=$(SPARE_USED) openroad -exit -no_splash -no_init \
+	  scripts/spare_report.tcl > $(BUILD)/$(SPARE_STAGE)/spares.txt 2>&1 || true
+	@grep "^SPARE\|^  " $(BUILD)/$(SPARE_STAGE)/spares.txt
+	@grep -q "^SPARE CHECK PASS" $(BUILD)/$(SPARE_STAGE)/spares.txt
+
+# The spare check on a copy of the placed DEF where one spare flop is of
+# another size, so its group lacks a flop of the mix; the check must fail
+spares-fault: place
+	mkdir -p $(BUILD)/fault
+	sed 's/^\( *- spare_00_sdff_1 \)SDFHx1_/\1SDFHx2_/' $(BUILD)/place/lorca_dfa.def > $(BUILD)/fault/lorca_dfa_spare.def
+	@! cmp -s $(BUILD)/place/lorca_dfa.def $(BUILD)/fault/lorca_dfa_spare.def || { echo "spares-fault: no spare changed"; exit 1; }
+	SPARE_DEF=$(BUILD)/fault/lorca_dfa_spare.def SPARE_USED=0 openroad -exit -no_splash -no_init \
+	  scripts/spare_report.tcl > $(BUILD)/fault/spares.txt 2>&1 || true
+	@grep "FAIL" $(BUILD)/fault/spares.txt
+	@grep -q "^  FAIL  spare group 00 has 1 SDFHx1, not 2" $(BUILD)/fault/spares.txt
+	@echo "spares-fault: the group without its second flop fails the check, as it must"
 
 # The worst setup path at SS of each crossing between units and of each port
 # group, on the final layout with extracted wires, for the run records. The
@@ -617,6 +640,8 @@ ci:
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
 	$(if $(filter lorca_dfa,$(LEVEL)),$(MAKE) --no-print-directory check-floorplan-fault)
+	$(if $(filter lorca_dfa,$(LEVEL)),$(MAKE) --no-print-directory spares-fault SPARE_STAGE=place)
+	$(MAKE) --no-print-directory spares SPARE_STAGE=place
 	@while [ ! -f $(SIGNOFF_OUT)/function.rc ]; do sleep 10; done
 	@tail -n 20 $(SIGNOFF_OUT)/function.log
 	@test "$$(cat $(SIGNOFF_OUT)/function.rc)" = 0

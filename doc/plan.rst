@@ -788,6 +788,67 @@ spare height in the north strip with the same regions, and one with the
 spare height in the north strip without regions. The record under ``runs/``
 gives their slack, first-route overflow, global route length and pictures.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells in their base layers, so that
+a late fix can be made in metal and via layers alone.
+
+Mix
+
+- A group holds 25 cells in two rows: two scan flops of the design's type
+  (SDFHx1), two BUFx2 (drive, or delay for a hold fix), AO22, AOI22 and
+  OAI22 (a multiplexer with one inverter), four INVx1, two each of NAND2x1,
+  NOR2x1, AND2x2, OR2x2 and AND4x1 (wide decodes), one each of NAND3x1 and
+  NOR3x1, and a TIELO and a TIEHI cell. Gates and ties are RVT, the Vt of
+  taps and fill. A group is 10.3 um of row and 2.78 um2.
+- The number of groups is 1.5% of the cell area at global placement over the
+  group's area: 43 groups (1,075 cells, 119.7 um2) at three lanes and 55
+  groups (1,375 cells, 153.2 um2) at four. Repair and the tree add cells
+  later, so the share of the final cell area is lower (1.31% at three lanes).
+
+Pattern
+
+- The groups are placed after global placement, on free places clear of the
+  macros by 1.5 um, by farthest-point choice: each group goes where it is
+  farthest from the groups already placed. This spreads them evenly over
+  every standard-cell region (the side strips, the lane channels, the north
+  strip and, at four lanes, the south strip under the lanes), however
+  narrow. Detailed placement then legalizes them with the rest.
+- The distance from a register to the centre of its nearest group is 8.1 um
+  on average and 19.5 um at most at three lanes, and 8.4 um and 37.4 um at
+  four (``make spares`` on the final layout).
+
+Ties, clocks and scan
+
+- Every gate input and each flop's D pin hangs on its group's TIELO, so no
+  input floats. The TIEHI output stays open, for a patch that needs a 1.
+- The spare flops are clocked by ``clk`` and stitched into the scan chains
+  like every other flop, with ``scan_en`` from the nearest scan flop's
+  enable net. A flop that a patch takes keeps its clock, its enable and its
+  place in the chain, so the new register is scanned and the clock tree does
+  not change. A free spare flop captures 0 in functional mode and is never
+  read.
+
+Survival
+
+- Gates, ties and tie nets are ``dont_touch``, so repair neither sizes,
+  buffers nor removes them, although their outputs are open. The flops stay
+  free, since the tree builder stops on a ``dont_touch`` sink; they are in
+  the chains, so no step finds them dead.
+- ``make spares`` counts the groups in a layout, checks that each holds the
+  whole mix, that every free spare is still tied and open, and that the
+  number in use is what the layout's patch takes. It is seen to fail on a
+  copy of the placed layout where one spare flop has another size.
+
+Hold margin
+
+Flat timing at a parent reads hold inside a block 4 to 6 ps worse than the
+block alone, so every mode of both levels keeps at least 10 ps of hold slack
+at FF. Release 1.1 left +5.4 ps in shift at four lanes and +7.7 ps at three,
+on paths into the APB domain across the test clock mux. The flow's hold
+margin rises from 15 to 25 ps for the base layouts.
+
 Sizing
 ------
 

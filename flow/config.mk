@@ -64,7 +64,10 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAIN_COUNT = 12
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Spare groups for metal-only changes, as a share of the cell area at global
+# placement; the plan's spare cell section derives it.
+export SPARE_SHARE = 1.5
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
 # LATER STAGES
 # Their settings stand apart, so that a change there leaves the floorplan
