@@ -11,8 +11,10 @@ import klayout.lay as lay
 
 # UNITS
 # Label, colour and the test on an instance name, first match wins, so the
-# collars go to BIST before their lane.
+# collars go to BIST before their lane, and spare cells stand apart even
+# where a patch has taken them.
 UNITS = [
+    ("spare cells", "#000000", lambda name: name.startswith("spare_")),
     ("BIST (controller, collars)", "#d62728", lambda name: "mbist" in name or "u_collar" in name),
     ("lane 0", "#1f5fbf", lambda name: name.startswith("gen_lane[0].")),
     ("lane 1", "#17a2b8", lambda name: name.startswith("gen_lane[1].")),

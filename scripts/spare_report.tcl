@@ -14,6 +14,7 @@ source [file join [file dirname [info script]] ../flow/spare_mix.tcl]
 set mix [concat {*}[lmap row $spare_rows {concat {*}[lmap {cell kind count} $row {list $cell $count}]}]]
 set groups [dict create]
 set used {}
+set listing {}
 set area 0.0
 set cell_area 0.0
 set registers {}
@@ -67,6 +68,7 @@ foreach inst [$block getInsts] {
   if {!$free} {
     lappend used "[$inst getName] ($kind)"
   }
+  lappend listing [format "%-20s %-8s %8.3f %8.3f %s" [$inst getName] $kind $x $y [expr {$free ? "free" : "used"}]]
 }
 if {[dict size $groups] == 0} {
   lappend faults "no spare group in the layout"
@@ -110,6 +112,12 @@ foreach name $used {
 }
 if {[info exists ::env(SPARE_USED)] && [llength $used] != $::env(SPARE_USED)} {
   lappend faults "[llength $used] spares are used, not $::env(SPARE_USED)"
+}
+if {[info exists ::env(SPARE_LIST)]} {
+  set list_file [open $::env(SPARE_LIST) w]
+  puts $list_file "# Spare cells of the final layout: instance, cell, centre x and y in um, state"
+  puts $list_file [join [lsort $listing] "\n"]
+  close $list_file
 }
 foreach fault $faults {
   puts "  FAIL  $fault"
