@@ -134,11 +134,13 @@ bits not listed read as zero.
 ========  ===============  ======  ============================================
 Offset    Name             Access  Contents
 ========  ===============  ======  ============================================
-0x000     ``ID``           RO      ``0x1DFA0100 + LANES``
+0x000     ``ID``           RO      ``0x1DFA0110 + LANES``: bits 7:4 are the
+                                   revision, 1
 0x004     ``CTRL``         RW      bit 0 ``EN``: the ingress takes beats
 0x008     ``STATUS``       RO      bit 0 ``IDLE``, 1 ``RULE_BUSY``,
                                    2 ``BIST_BUSY``, 3 ``BIST_DONE``,
-                                   4 ``BIST_PASS``, 5 ``BIST_REFUSED``
+                                   4 ``BIST_PASS``, 5 ``BIST_REFUSED``,
+                                   6 ``RULE_REJECTED``
 0x00C     ``BIST_CMD``     RW      bit 0 ``START``: writing 1 starts a march;
                                    reads 0
 0x010     ``BIST_FAIL``    RO      bit *m*: macro *m* failed the last march
@@ -169,6 +171,15 @@ engine is empty.
 and no result or report is in flight. ``BIST_DONE``, ``BIST_PASS`` and
 ``BIST_FAIL`` keep the last march's outcome until the next march starts.
 ``BIST_REFUSED`` is set by a refused start and cleared by an accepted one.
+``RULE_REJECTED`` is set by a rejected ``RULE_CMD`` write (see Rule access)
+and cleared by the next accepted one; other accesses leave it as it is. A
+rejected write still ends with ``apb_pslverr`` high, so the bit tells software
+of the rejection where an interconnect drops PSLVERR, as ``BIST_REFUSED`` does
+for a refused march.
+
+``ID`` bits 7:4 give the revision of the register map. Revision 0 (release
+1.1 and earlier) reads ``0x1DFA0100 + LANES`` and has no ``RULE_REJECTED``;
+revision 1 adds it.
 
 Rule access
 ~~~~~~~~~~~

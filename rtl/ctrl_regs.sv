@@ -69,7 +69,8 @@ module ctrl_regs #(
   localparam int COUNTERS   = 7;
   localparam int STEP_WIDTH = $clog2(LANES + 1);
 
-  localparam logic [31:0] ID_VALUE = 32'h1DFA_0100 + 32'(LANES);
+  // Bits 7:4 are the revision of the register map: 1 adds STATUS.RULE_REJECTED.
+  localparam logic [31:0] ID_VALUE = 32'h1DFA_0110 + 32'(LANES);
 
   localparam logic [2:0] TARGET_CLASS = 3'd0;
   localparam logic [2:0] TARGET_NODE  = 3'd1;
@@ -136,6 +137,7 @@ module ctrl_regs #(
   logic [2:0]   quiet_count;
   logic         bist_pin_q;
   logic         bist_pin_prev;
+  logic         rule_rejected;
 
   // DECODE
   logic         write_access;
@@ -163,7 +165,7 @@ module ctrl_regs #(
 
   assign status_idle = units_idle_q & ~rule_busy;
 
-  assign status_value = {26'd0, bist_refused, bist_pass_flag, bist_done_flag, bist_busy, rule_busy, status_idle};
+  assign status_value = {25'd0, rule_rejected, bist_refused, bist_pass_flag, bist_done_flag, bist_busy, rule_busy, status_idle};
   assign rule_cmd_value = {13'd0, tok_lane, tok_word, 1'b0, tok_read, 1'b0, tok_target, tok_addr};
 
   // A start request in flight counts as a march, because the controller raises its
@@ -342,6 +344,17 @@ module ctrl_regs #(
         tok_word <= new_word;
         tok_lane <= new_lane;
       end
+    end
+  end
+
+  // A rule command write that is rejected sets RULE_REJECTED, and one that is
+  // accepted clears it, so software sees a rejection even where the
+  // interconnect drops PSLVERR.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      rule_rejected <= 1'b0;
+    end else if (write_access & is_rule_cmd) begin
+      rule_rejected <= rule_reject;
     end
   end
 
