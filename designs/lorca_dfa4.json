@@ -73,7 +73,7 @@
       "+test=resets +pclk_ns=9.97",
       "+test=bist +pclk_ns=4.1",
       "+test=apb +pclk_ns=10.03",
-      "+test=apb_held +pclk_ns=10.03",
+      "+test=apb_held,rule_status +pclk_ns=10.03",
       "+test=rates +pclk_ns=4.1",
       "+test=tcam +pclk_ns=4.1",
       "+test=scan +pclk_ns=4.1"

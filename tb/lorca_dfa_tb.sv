@@ -44,7 +44,7 @@ module lorca_dfa_tb;
   localparam bit [15:0] REG_CNT_TRUNC = 16'h050;
   localparam bit [15:0] REG_CNT_NULL = 16'h054;
   localparam bit [15:0] REG_CNT_MISS = 16'h058;
-  localparam bit [31:0] ID_VALUE = 32'h1DFA0100 + LANES;
+  localparam bit [31:0] ID_VALUE = 32'h1DFA0110 + LANES;
 
   localparam int IDLE = 0;
   localparam int RULE_BUSY = 1;
@@ -52,6 +52,7 @@ module lorca_dfa_tb;
   localparam int BIST_DONE = 3;
   localparam int BIST_PASS = 4;
   localparam int BIST_REFUSED = 5;
+  localparam int RULE_REJECTED = 6;
 
   // CLOCKS
   real period_ns = 1.0;
@@ -1018,7 +1019,7 @@ module lorca_dfa_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
-    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) watchdog_ns = test_watchdog(test_name);
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) watchdog_ns = run_watchdog(test_name);
     random = new(seed);
     ready_random = new(seed * 7 + 3);
     setup = new();
@@ -1048,7 +1049,7 @@ module lorca_dfa_tb;
     `DRIVE(presetn, 1'b1);
     repeat (4) @(posedge pclk);
 
-    run_test(test_name);
+    run_tests(test_name);
 
     $display("%s: %0d beats, %0d results and %0d match reports checked, %0d APB accesses, %0.1f ns", test_name,
              total_beats, total_results, total_reports, apb_accesses, $realtime);

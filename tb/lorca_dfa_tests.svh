@@ -12,6 +12,7 @@
       "rates":    return 400000.0;
       "tcam":     return 300000.0;
       "scan":     return 300000.0;
+      "rule_status": return 100000.0;
       default:    return 100000.0;
     endcase
   endfunction
@@ -29,8 +30,35 @@
       "rates":    test_rates();
       "tcam":     test_tcam();
       "scan":     test_scan();
+      "rule_status": test_rule_status();
       default:    fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // A run may name several tests with commas between them, which then run
+  // in turn, so that the bench stays within the sign-off's count of runs.
+  function automatic void split_tests(input string names, output string list[$]);
+    int start = 0;
+    list.delete();
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  function automatic real run_watchdog(string names);
+    string list[$];
+    real total = 0.0;
+    split_tests(names, list);
+    foreach (list[i]) total += test_watchdog(list[i]);
+    return total;
+  endfunction
+
+  task automatic run_tests(string names);
+    string list[$];
+    split_tests(names, list);
+    foreach (list[i]) run_test(list[i]);
   endtask
 
   // RANDOM TRAFFIC
@@ -1123,6 +1151,7 @@
     held_access(1'b1, 1'b1, REG_RULE_CMD, command, 1'b0, '0, '0, what, data);
     last_rule_cmd_ns = $realtime;
     held_rule_cmd = command;
+    held_status[RULE_REJECTED] = 1'b0;
     held_rule_wait(what);
     entry = model.image.read_entry(target, address);
     held_rdata = entry[32*word +: 32];
@@ -1197,6 +1226,8 @@
     // a rejected read command changes neither RULE_CMD nor RULE_RDATA
     held_access(1'b1, 1'b1, REG_RULE_CMD, rule_cmd(8'h77, TARGET_LEAF_LO, 1'b1, 0, LANES), 1'b1, '0, '0,
                 "apb_held: read of a lane above LANES", data);
+    held_status[RULE_REJECTED] = 1'b1;
+    held_access(1'b1, 1'b0, REG_STATUS, '0, 1'b0, held_status, '1, "apb_held: STATUS after a rejected command", data);
     held_access(1'b1, 1'b0, REG_RULE_RDATA, '0, 1'b0, held_rdata, '1, "apb_held: RULE_RDATA after a rejected command",
                 data);
     held_access(1'b1, 1'b0, REG_RULE_CMD, '0, 1'b0, held_rule_cmd, '1, "apb_held: RULE_CMD after a rejected command",
@@ -1253,6 +1284,7 @@
           expected = held_rule_cmd;
           error = write;
           wdata = rule_cmd(8'(wdata), 5 + random.below(3), wdata[31], 0, 0);
+          if (write) held_status[RULE_REJECTED] = 1'b1;
         end
         8: begin
           address = REG_BIST_CMD;
@@ -1422,6 +1454,248 @@
              held_waits_min, held_waits_max);
     if (held_chained < 100) fail($sformatf("apb_held: only %0d chained accesses", held_chained));
     check_counters("apb_held");
+  endtask
+
+  // RULE STATUS
+  task automatic expect_rejected_flag(input bit expected, input string what, output bit [31:0] status);
+    read_status(status);
+    if (status[RULE_REJECTED] !== expected)
+      fail($sformatf("%s: STATUS %02h, RULE_REJECTED %0b, expected %0b", what, status, status[RULE_REJECTED],
+                     expected));
+  endtask
+
+  // a RULE_CMD write and the flag after it
+  task automatic flag_command(input bit [31:0] command, input bit rejected, input string what,
+                              output bit [31:0] status, input bit wait_done = 1'b1);
+    bit [31:0] rdata;
+    bit error, done;
+    rule_spacing();
+    apb_access(1'b1, REG_RULE_CMD, command, rdata, error, done);
+    if (!done || error != rejected)
+      fail($sformatf("%s: RULE_CMD write %05h ended done %0b PSLVERR %0b, expected PSLVERR %0b", what, command, done,
+                     error, rejected));
+    if (!error) last_rule_cmd_ns = $realtime;
+    expect_rejected_flag(rejected, what, status);
+    if (!error && wait_done && status[RULE_BUSY]) wait_rule_done(what);
+  endtask
+
+  // Other accesses, each with a rejected command as its write data. The read
+  // of RULE_CMD carries it on PWDATA as well, which the flag must ignore.
+  task automatic flag_kept(input bit expected, input string what);
+    bit [31:0] bad = rule_cmd(8'h00, 7, 1'b1, 3, 7);
+    bit [31:0] data, status;
+    bit error, done;
+    apb_write(REG_CTRL, bad);
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_BIST_CMD, bad);
+    apb_write(REG_RULE_WDATA0 + 16'd12, bad);
+    staging[3] = bad;
+    apb_write(REG_CNT_MISS, bad);
+    model.misses = 0;
+    apb_expect_error(1'b1, REG_STATUS, expected ? 32'h0 : 32'hFFFF_FFFF, what);
+    apb_expect_error(1'b1, REG_ID, bad, what);
+    apb_expect_error(1'b1, REG_RULE_RDATA, bad, what);
+    apb_expect_error(1'b1, 16'h01C, bad, what);
+    apb_expect_error(1'b1, REG_RULE_CMD + 16'd2, bad, what);
+    apb_expect_error(1'b0, REG_RULE_CMD + 16'd1, 0, what);
+    apb_access(1'b0, REG_RULE_CMD, bad, data, error, done);
+    if (!done || error) fail($sformatf("%s: read of RULE_CMD ended done %0b error %0b", what, done, error));
+    apb_expect(REG_ID, ID_VALUE, what);
+    expect_rejected_flag(expected, what, status);
+  endtask
+
+  // field faults, then legal commands at the fields' edges
+  task automatic rule_status_fields();
+    bit [31:0] status;
+    bit [31:0] rejected[$] = '{
+      rule_cmd(8'h10, 5, 1'b0, 0, 0),
+      rule_cmd(8'h10, 6, 1'b0, 0, 0),
+      rule_cmd(8'h10, 7, 1'b1, 0, 0),
+      rule_cmd(8'h10, TARGET_LEAF_LO, 1'b1, 0, LANES),
+      rule_cmd(8'h10, TARGET_LIST, 1'b1, 0, 7),
+      rule_cmd(8'h10, TARGET_NODE, 1'b1, 2, 0),
+      rule_cmd(8'h10, TARGET_NODE, 1'b1, 3, LANES - 1),
+      rule_cmd(8'h10, TARGET_CLASS, 1'b1, 1, 0),
+      rule_cmd(8'h10, TARGET_CLASS, 1'b1, 2, LANES - 1),
+      rule_cmd(8'h10, TARGET_CLASS, 1'b1, 3, 0)
+    };
+    bit [31:0] accepted[$] = '{
+      rule_cmd(8'hF0, TARGET_LIST, 1'b0, 0, 0),
+      rule_cmd(8'hF0, TARGET_LIST, 1'b1, 3, 0),
+      rule_cmd(8'hF0, TARGET_LEAF_HI, 1'b1, 3, LANES - 1),
+      rule_cmd(8'hF0, TARGET_LEAF_LO, 1'b0, 3, 7),
+      rule_cmd(8'hF0, TARGET_LEAF_LO, 1'b1, 0, LANES - 1),
+      rule_cmd(8'hF0, TARGET_NODE, 1'b1, 1, 0),
+      rule_cmd(8'hF0, TARGET_NODE, 1'b0, 3, 0),
+      rule_cmd(8'hF0, TARGET_CLASS, 1'b1, 0, LANES - 1),
+      rule_cmd(8'hF0, TARGET_CLASS, 1'b0, 1, 0),
+      rule_cmd(8'hF0, TARGET_CLASS, 1'b0, 3, 7)
+    };
+    foreach (rejected[i]) begin
+      string what = $sformatf("rule_status: RULE_CMD %05h", rejected[i]);
+      flag_command(rejected[i], 1'b1, what, status);
+      if (i % 2 == 1) flag_command(rejected[(i + 3) % rejected.size()], 1'b1, {what, ", rejected again"}, status);
+      if (i == 4) flag_kept(1'b1, {what, ", other accesses"});
+      flag_command(accepted[i], 1'b0, $sformatf("rule_status: RULE_CMD %05h after %05h", accepted[i], rejected[i]),
+                   status);
+      if (i == 4) flag_kept(1'b0, "rule_status: other accesses with the flag clear");
+    end
+  endtask
+
+  // The pin starts a march a set number of clk edges after the setup edge of
+  // a rule write. Each attempt begins at the same pclk phase, so the write
+  // reaches the core at the same clk edge and only the start moves.
+  real race_phase = -1.0;
+
+  task automatic race_align();
+    for (int n = 0; n < 1000; n++) begin
+      real phase;
+      @(posedge pclk);
+      phase = $realtime + pclk_ns - clk_rise_ns;
+      phase = phase - period_ns * $floor(phase / period_ns);
+      if (race_phase < 0.0) race_phase = phase;
+      if (phase - race_phase < 0.001 && race_phase - phase < 0.001) return;
+    end
+    fail("rule_status: no pclk edge at the phase of the first attempt");
+  endtask
+
+  task automatic race_attempt(input int offset, output bit rejected, output bit started);
+    string what = $sformatf("rule_status: pin start %0d clk edges after the setup edge of a rule write", offset);
+    bit [31:0] rdata, status;
+    bit error, done;
+    race_align();
+    fork
+      apb_access(1'b1, REG_RULE_CMD, rule_cmd(8'hE0, TARGET_CLASS, 1'b0, 0, 0), rdata, error, done);
+      begin
+        @(posedge pclk);
+        repeat (offset + 1) @(posedge clk);
+        `DRIVE(bist_start, 1'b1);
+        repeat (4) @(posedge clk);
+        `DRIVE(bist_start, 1'b0);
+      end
+    join
+    if (!done) fail($sformatf("%s: no response", what));
+    if (!error) last_rule_cmd_ns = $realtime;
+    read_status(status);
+    rejected = error;
+    started = status[BIST_BUSY];
+    if (status[RULE_REJECTED] != error)
+      fail($sformatf("%s: STATUS %02h after a write that ended with PSLVERR %0b", what, status, error));
+    if (error && !started) fail($sformatf("%s: rejected with no march running", what));
+    // a core reset ends the march at once
+    if (started) begin
+      core_reset(10);
+      wait_core_ready();
+      expect_rejected_flag(1'b0, {what, ", after the core reset that ended the march"}, status);
+    end
+  endtask
+
+  // The boundary is found by bisection between a start well before the
+  // write, which must reject it, and one after the write has ended. At the
+  // last rejected offset the start was still only requested when the write
+  // landed. One edge later the write lands first and runs while the start
+  // is judged, so that start must be refused.
+  task automatic rule_status_start_race();
+    int early = 0;
+    int late = $rtoi(8.0 * pclk_ns / period_ns);
+    int attempts = 2;
+    bit rejected, started, late_started;
+    race_attempt(early, rejected, started);
+    if (!rejected) begin
+      fail("rule_status: a pin start well ahead of a rule write did not reject it");
+      return;
+    end
+    race_attempt(late, rejected, late_started);
+    if (rejected) begin
+      fail("rule_status: a pin start after a rule write ended rejected it");
+      return;
+    end
+    while (late - early > 1) begin
+      int middle = (early + late) / 2;
+      race_attempt(middle, rejected, started);
+      attempts++;
+      if (rejected) early = middle;
+      else begin
+        late = middle;
+        late_started = started;
+      end
+    end
+    if (late_started)
+      fail($sformatf("rule_status: a rule write accepted together with a march started %0d clk edges after its setup",
+                     late));
+    $display("rule_status: a pin start up to %0d clk edges after the setup edge rejects the rule write (%0d attempts)",
+             early, attempts);
+  endtask
+
+  // A march started over APB. It is left to run to its end, because the
+  // macros then hold zeros, which the busy case below builds on.
+  task automatic rule_status_march();
+    bit [31:0] status;
+    longint start;
+    apb_write(REG_BIST_CMD, 32'h1);
+    start = cycle;
+    flag_command(rule_cmd(8'h20, TARGET_NODE, 1'b0, 0, 0), 1'b1, "rule_status: write during a march", status);
+    if (!status[BIST_BUSY]) fail($sformatf("rule_status: STATUS %02h, no march after an accepted start", status));
+    flag_command(rule_cmd(8'h20, TARGET_NODE, 1'b1, 1, 0), 1'b1, "rule_status: read during a march", status);
+    while (!bist_done && cycle - start < 20000) @(negedge clk);
+    if (!bist_done) fail("rule_status: the march never ended");
+    expect_rejected_flag(1'b1, "rule_status: after the march", status);
+    model.image.clear();
+  endtask
+
+  // One accept-all rule in the zeroed image gives a beat whose reports wait
+  // on the stalled match link, and a match-list write behind them keeps
+  // RULE_BUSY set until the link runs again.
+  task automatic rule_status_busy();
+    bit [31:0] status;
+    bit [7:0] value = 8'h3C;
+    bit [127:0] list = {random.next(), random.next(), random.next(), random.next()};
+    rule_write(TARGET_LEAF_LO, 8'h00, {64'd0, rule_word(20'd0, 20'd0, 12'h000, 1'b1, 1'b1, 2'd0, 8'd0)});
+    expect_rejected_flag(1'b0, "rule_status: leaf write after the march", status);
+    if (!model.image.walk(12'h000, value).accept) fail("rule_status: the one-rule image does not accept");
+
+    all_ready(100);
+    match_ready_pct = 0;
+    enable(1'b1);
+    send_beat({8{value}}, 8'hFF, 1'b1, 6'd7, {1'b1, 12'h000});
+    idle_cycles(60);
+    for (int w = 0; w < 4; w++) begin
+      apb_write(REG_RULE_WDATA0 + 16'(4 * w), list[32*w +: 32]);
+      staging[w] = list[32*w +: 32];
+    end
+    flag_command(rule_cmd(8'h01, TARGET_LIST, 1'b0, 0, 0), 1'b0, "rule_status: match-list write", status, 1'b0);
+    model.image.match_list[1] = list;
+    if (!status[RULE_BUSY]) fail("rule_status: the match-list write did not wait for the stalled reports");
+    flag_command(rule_cmd(8'h02, TARGET_CLASS, 1'b0, 0, 0), 1'b1, "rule_status: write while RULE_BUSY", status);
+    flag_command(rule_cmd(8'h01, TARGET_LIST, 1'b1, 2, 0), 1'b1, "rule_status: read while RULE_BUSY", status);
+    if (!status[RULE_BUSY]) fail("rule_status: RULE_BUSY fell with the match link stalled");
+
+    match_ready_pct = 100;
+    wait_rule_done("rule_status: match-list write");
+    drain("rule_status: reports behind the match-list write");
+    expect_rejected_flag(1'b1, "rule_status: after the match-list write ended", status);
+    flag_command(rule_cmd(8'h01, TARGET_LIST, 1'b1, 2, 0), 1'b0, "rule_status: match-list read", status);
+    apb_expect(REG_RULE_RDATA, list[95:64], "rule_status: match-list word 2");
+    enable(1'b0);
+  endtask
+
+  task automatic test_rule_status();
+    bit [31:0] status;
+    all_ready(100);
+    wait_core_ready();
+    apb_expect(REG_ID, ID_VALUE, "rule_status: ID");
+    expect_rejected_flag(1'b0, "rule_status: after reset", status);
+    rule_status_fields();
+
+    flag_command(rule_cmd(8'h10, 5, 1'b0, 0, 0), 1'b1, "rule_status: before a core reset", status);
+    core_reset(10);
+    wait_core_ready();
+    expect_rejected_flag(1'b0, "rule_status: after a core reset", status);
+
+    rule_status_start_race();
+    rule_status_march();
+    rule_status_busy();
+    quiesce("rule_status");
   endtask
 
   // RATES

@@ -8,7 +8,7 @@ module xcheck_tb;
 
   localparam int LANES = `LORCA_LANES;
   localparam int CHAINS = 12;
-  localparam logic [31:0] ID_VALUE = 32'h1DFA0100 + LANES;
+  localparam logic [31:0] ID_VALUE = 32'h1DFA0110 + LANES;
   localparam realtime RESET_HOLD = 200ns;
   localparam realtime CORE_WAKE = 300ns;  // the core's release stretch and the APB side's view of it
   localparam int SETTLE_CYCLES = 8;
