@@ -551,7 +551,12 @@ request low. While the core is in reset (as seen through the synchronized core
 reset flag), an access ends with PSLVERR without reaching the core.
 
 The register map, counters and error responses are given in the interface
-notes.
+notes. Release 1.2 is revision 1 of the map (``ID`` bits 7:4): it adds
+``STATUS.RULE_REJECTED``, a register in ``ctrl_regs`` that a rejected
+``RULE_CMD`` write sets and an accepted one clears, because an APB
+interconnect that drops PSLVERR would leave software no sign of the
+rejection. It is made in both levels as a metal-only change of a base
+layout with spare cells (see Spare cells and Metal-only change).
 
 Resets of one domain
 --------------------
@@ -848,6 +853,32 @@ block alone, so every mode of both levels keeps at least 10 ps of hold slack
 at FF. Release 1.1 left +5.4 ps in shift at four lanes and +7.7 ps at three,
 on paths into the APB domain across the test clock mux. The flow's hold
 margin rises from 15 to 25 ps for the base layouts.
+
+Metal-only change
+-----------------
+
+Release 1.2 is the base layout of each level, built from release 1.1's RTL
+with the spare cells, with revision 1 of the register map made in metal and
+via layers alone.
+
+- The patch is a netlist of 21 kit cells (20 gates and one flop) that reads
+  registers of the bridge by their pins: the inverted outputs of
+  ``access_addr``, ``access_valid`` and ``access_write``, the next value of
+  ``ack_error`` (on a ``RULE_CMD`` write, the rejection) and of
+  ``core_reset_flag`` (the core reset), and drives the D pins of
+  ``ack_rdata`` bits 4 and 6 through an OR with the old next value. It
+  needs no net of the base's logic, whose names synthesis chooses freely.
+- The ECO stage maps each patch cell onto a free spare of its cell by a
+  committed mapping, reconnects the spares, and routes only the nets whose
+  pins changed again. The access's error comes late in the cycle, so the
+  new register and the gates that take the error stand beside
+  ``ack_error``; the ORs stand beside their response registers, and a spare
+  buffer beside ``access_addr[3]`` takes that bit's four new loads off the
+  read paths.
+- The sign-off's frozen check compares the layout with the base's final DEF
+  and keeps the ports, pins and their order, the outline, every cell and
+  its place, fill included, and the clock tree. Only M1 to M7 and V1 to V6
+  may change; M8, M9 and the base layers do not.
 
 Sizing
 ------

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
     dict incr entry $kind
     dict lappend entry places [list $x $y]
   }
-  if {[string match TIE* $kind]} {
+  if {$kind eq "TIELOx1"} {
     continue
   }
   set tie [$block findNet spare_${group}_tielo]
@@ -52,7 +52,11 @@ foreach inst [$block getInsts] {
     }
     set pin [$mterm getName]
     set net [$iterm getNet]
-    if {$kind eq "SDFHx1"} {
+    if {$kind eq "TIEHIx1"} {
+      if {$net ne "NULL"} {
+        set free 0
+      }
+    } elseif {$kind eq "SDFHx1"} {
       if {$pin eq "D" && $net ne $tie} {
         set free 0
       }
