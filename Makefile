@@ -54,7 +54,7 @@ ROUTE_INPUTS = $(BUILD)/cts/lorca_dfa.def $(FLOW_SETTINGS) flow/route.mk flow/pr
   flow/report_timing.tcl \
   flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl \
   flow/kit_views.tcl
-ECO_INPUTS = $(BUILD)/route/lorca_dfa.def $(FLOW_SETTINGS) flow/cts.mk flow/route.mk flow/eco.tcl $(ECO_HOLD_REPAIR) \
+ECO_INPUTS = $(BUILD)/route/lorca_dfa.def $(FLOW_SETTINGS) flow/cts.mk flow/route.mk flow/eco.tcl flow/routed_session.tcl $(ECO_HOLD_REPAIR) \
   flow/rc.tcl flow/views.tcl \
   flow/report_timing.tcl flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl \
   flow/kit_views.tcl
@@ -258,7 +258,7 @@ ECO_TAPS := eco/taps.txt
 ECO_MAPPING := eco/mapping_$(LEVEL).txt
 ECO_DIR := $(BUILD)/metal_eco
 ECO_SESSION = ECO_PATCH=$(ECO_PATCH) ECO_TAPS=$(ECO_TAPS) $(OWN_SESSION) $(LAYOUT_TCL)
-METAL_ECO_INPUTS = $(BASE_BUILD)/final/lorca_dfa.odb $(ECO_PATCH) $(ECO_TAPS) $(ECO_MAPPING) flow/metal_eco.tcl flow/views.tcl \
+METAL_ECO_INPUTS = $(BASE_BUILD)/final/lorca_dfa.odb $(ECO_PATCH) $(ECO_TAPS) $(ECO_MAPPING) flow/metal_eco.tcl flow/routed_session.tcl flow/views.tcl \
   flow/rc.tcl constraints/flow.sdc
 
 metal-eco: base
@@ -289,7 +289,9 @@ eco-mapping: base
 	  grep -v "^#" $(ECO_DIR)/mapping/mapping.txt; } > $(ECO_MAPPING)
 	@cat $(ECO_MAPPING)
 
-# The same patch on the placed base, without routing, for a quick netlist
+# The same patch on the placed base, without routing, for a quick netlist,
+# written with the placed base's own netlist, both without the tap cells,
+# which have no model
 eco-netlist: base-place
 	rm -rf $(ECO_DIR)/place
 	mkdir -p $(ECO_DIR)/place
@@ -297,8 +299,12 @@ eco-netlist: base-place
 	  ECO_MAPPING=$(ECO_MAPPING) ECO_ROUTE=0 $(ECO_SESSION) flow/metal_eco.tcl > $(ECO_DIR)/place/eco.log 2>&1 || \
 	  { grep "^ECO\|rror" $(ECO_DIR)/place/eco.log | tail -20; exit 1; }
 	@grep "^ECO:" $(ECO_DIR)/place/eco.log
-	ODB_FILE=$(ECO_DIR)/place/lorca_dfa.odb NETLIST_FILE=$(ECO_DIR)/place/lorca_dfa.v $(LAYOUT_TCL) flow/write_netlist.tcl \
-	  > $(ECO_DIR)/place/write_netlist.log 2>&1 || { tail $(ECO_DIR)/place/write_netlist.log; exit 1; }
+	@for design in lorca_dfa base; do \
+	  odb=$$([ $$design = base ] && echo $(BASE_BUILD)/place/lorca_dfa.odb || echo $(ECO_DIR)/place/lorca_dfa.odb); \
+	  ODB_FILE=$$odb NETLIST_FILE=$(ECO_DIR)/place/$$design.v NETLIST_REMOVE_CELLS=TAPCELL_ASAP7_75t_R \
+	    $(LAYOUT_TCL) flow/write_netlist.tcl > $(ECO_DIR)/place/write_$$design.log 2>&1 || \
+	    { tail $(ECO_DIR)/place/write_$$design.log; exit 1; }; \
+	done
 
 # FINISH: the final database after the change, with the base's fill, its
 # DEF, netlist and GDS merged with the kit's cells
@@ -655,7 +661,8 @@ signoff-timing:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(TIMING_CHECKS) --out $(SIGNOFF_OUT)/timing
 
 # The whole sign-off on a layout built afresh, then the project's own checks
-# of the final layout. It needs about 30 GB, so nothing heavy runs beside it.
+# of the final layout. It needs about 30 GB, so the sign-off runs of both
+# levels take turns on a lock, while their flows may run side by side.
 # After a change that moves the recorded figures, SIGNOFF_RECORD=--record
 # writes them to runs/signoff.csv, to be committed.
 SIGNOFF_RECORD ?=
@@ -663,7 +670,8 @@ signoff:
 	rm -rf $(STAMPS) $(FLOW_WORK) $(addprefix $(BUILD)/,synth floorplan place cts route eco metal_eco final) $(BASE_BUILD)
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.rc
+	mkdir -p $(SIGNOFF_OUT)
+	flock build/signoff.lock $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.rc
 	$(MAKE) --no-print-directory own-checks
 	@python3 -c "import json; print('signoff:', json.load(open('$(SIGNOFF_OUT)/full/report.json'))['verdict'])"
 	@test "$$(cat $(SIGNOFF_OUT)/full.rc)" = 0
@@ -752,7 +760,7 @@ ci:
 	$(if $(filter lorca_dfa,$(LEVEL)),$(MAKE) --no-print-directory -C $(BASE_TREE) check-floorplan-fault spares-fault)
 	$(MAKE) --no-print-directory eco-netlist
 	$(MAKE) --no-print-directory status-sim GATE_NETLIST=$(ECO_DIR)/place/lorca_dfa.v GATE_RUN=$(DFT_DIR)/place
-	$(MAKE) --no-print-directory status-sim-fault STATUS_FAULT_NETLIST=$(BASE_BUILD)/equiv/lorca_dfa.v
+	$(MAKE) --no-print-directory status-sim-fault GATE_NETLIST=$(ECO_DIR)/place/lorca_dfa.v STATUS_FAULT_NETLIST=$(ECO_DIR)/place/base.v
 	$(MAKE) --no-print-directory early
 	@while [ ! -f $(SIGNOFF_OUT)/function.rc ]; do sleep 10; done
 	@tail -n 20 $(SIGNOFF_OUT)/function.log

@@ -377,6 +377,27 @@ or claim was wrong), risk (a case that the section left unjudged) and note.
        with one strap and one pin box cut short.
      - ``make lorca_dfa4-handoff`` (parent trial: 19 of 19 straps of each
        net joined); floorplan check in CI; ``make check-floorplan-fault``
+   * - F16
+     - Release 1.1 has no spare cells, so any functional change after it
+       needs a full layout again; hold at FF in shift was +5.4 ps at four
+       lanes and +7.7 ps at three, where flat timing at a parent reads 4 to
+       6 ps worse.
+     - risk
+     - Spare groups in both base layouts (the plan's Spare cells section) and
+       a hold margin of 25 ps; register map revision 1 made on the spares as
+       a metal-only change.
+     - ``make spares`` and ``make spares-fault``; the sign-off of each base
+       (hold at FF at least +15.9 ps in every mode) and of each change, with
+       its frozen check; ``make status-sim``
+   * - F17
+     - The worst four-lane func setup path in release 1.1 ran from
+       ``m_result_ready[0]`` into lane 0's result FIFO (+33.6 ps at SS);
+       spares near it could take that margin.
+     - note
+     - Its slack is recorded in the base and after the change; the spares
+       took nothing from it.
+     - Own timing of the base and of the change with extracted wires, func
+       at SS: +48.7 ps in both (``runs/release-1.2.rst``)
 
 Changes after review
 --------------------
@@ -412,3 +433,9 @@ Changes after review
        height, 1.28 um wide.
      - F15: the parent could not reach a strap drawn in pieces. The
        three-lane grid is unchanged, byte for byte in the floorplan DEF.
+   * - Release 1.2: register map revision 1 (``STATUS.RULE_REJECTED``, ``ID``
+       bits 7:4 at 1), made on spare cells of a new base layout by metal
+       and vias alone.
+     - F16: an APB interconnect that drops PSLVERR leaves software no sign
+       of a rejected rule command; the base carries spares for this and
+       later fixes.

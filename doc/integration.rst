@@ -407,6 +407,45 @@ The trial compares the model with the sign-off of the same final DEF, so
 ``make handoff`` needs ``make signoff`` first and fails when the sign-off
 judged another layout.
 
+Release 1.2: register map revision 1 and spare cells
+----------------------------------------------------
+
+Release 1.2 of both levels is a metal-only revision of a base layout that
+carries spare cells. The views keep their names and come from ``make
+handoff`` as before.
+
+What changes for the parent
+
+- ``ID`` reads ``0x1DFA0113`` at three lanes and ``0x1DFA0114`` at four:
+  bits 7:4 are the register map's revision, 1. Software can tell revision 0
+  (release 1.1 and earlier, ``0x1DFA0103`` and ``0x1DFA0104``) by these bits.
+- ``STATUS`` bit 6 ``RULE_REJECTED`` is set by a rejected ``RULE_CMD`` write
+  and cleared by the next accepted one (the interface notes, Registers). An
+  interconnect that drops PSLVERR can read it after each rule command.
+- The abstract's outline and pins equal release 1.1's: ``make handoff``
+  compares the lines from ``MACRO`` up to ``OBS`` with the copy of release
+  1.1's under ``runs/`` and stops on any difference. The blockages, the
+  netlist, the timing models, the parasitics and the scan description are
+  new, since the base was laid out again with the spares.
+- The scan chains hold the spare flops too (12 chains of 1,064 or 1,065
+  flops at three lanes, 1,343 at four), so the parent's pattern set must be
+  generated again from ``lorca_dfa_scan.txt``.
+
+Spare cells for a later fix
+
+- ``lorca_dfa_spares.txt`` lists every spare with its cell, its centre and
+  whether it is free. A group of 25 (two scan flops, gates, buffers and
+  ties) stands on average 8 um from a register; the plan's Spare cells
+  section gives the mix and pattern.
+- Free spares have their inputs on their group's TIELO and their outputs
+  open. A spare flop is clocked by ``clk``, in a scan chain, with D tied.
+- A later fix is written as a patch in kit cells with the base pins it
+  reads or drives (``eco/``), mapped by ``make eco-mapping``, and made by
+  ``make final``, which reroutes only the touched nets. The sign-off's frozen
+  check then shows the cells, places, clock tree, pins and the M8/M9 grid
+  unchanged. The block's pins, outline and supply stay as they are, so the
+  parent needs only the new netlist, models, parasitics and GDS.
+
 Four-lane level
 ---------------
 
@@ -425,7 +464,8 @@ Ports and registers
 =================================  ============================================
 Item                               Four lanes
 =================================  ============================================
-``ID``                             ``0x1DFA0104``
+``ID``                             ``0x1DFA0114`` (``0x1DFA0104`` before
+                                   release 1.2)
 Result links                       ``m_result_valid[3:0]``,
                                    ``m_result_ready[3:0]``,
                                    ``m_result_data[103:0]`` (lane *i* in bits
@@ -435,8 +475,9 @@ Streams walked at once             24 (``6*LANES``)
 ``RULE_CMD.LANE``                  0 to 3
 ``BIST_FAIL``                      18 bits: four a lane from lane 0, then bit
                                    16 the low and bit 17 the high match list
-Scan                               12 chains of 1,333 to 1,334 flops; a load
-                                   takes 1,334 cycles at 200 MHz, 6.67 us
+Scan                               12 chains of 1,343 flops from release
+                                   1.2 (1,333 to 1,334 before); a load takes
+                                   1,343 cycles at 200 MHz, 6.72 us
 =================================  ============================================
 
 Outline and pins

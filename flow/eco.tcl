@@ -1,23 +1,9 @@
 # DESIGN AND CONSTRAINTS
-source [file join [file dirname [info script]] views.tcl]
-read_db $::env(ECO_INPUT)
-set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
-source [file join [file dirname [info script]] rc.tcl]
-set_propagated_clock [all_clocks]
+set routed_db $::env(ECO_INPUT)
+source [file join [file dirname [info script]] routed_session.tcl]
 set_dont_use $::env(ECO_DONT_USE)
 set block [ord::get_db_block]
 set spef $::env(ECO_DIR)/lorca_dfa.spef
-
-# Extracted wires for both corners, which share the kit's one set of rules
-proc extract_wires {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
 
 proc report_slack {label} {
   foreach corner {slow fast} {

@@ -1,22 +1,9 @@
 # DESIGN AND CONSTRAINTS
-source [file join [file dirname [info script]] views.tcl]
-read_db $::env(ECO_BASE)
-set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
-source [file join [file dirname [info script]] rc.tcl]
-set_propagated_clock [all_clocks]
+set routed_db $::env(ECO_BASE)
+source [file join [file dirname [info script]] routed_session.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dir $::env(ECO_DIR)
-
-proc extract_wires {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
 
 proc centre {inst} {
   set box [$inst getBBox]

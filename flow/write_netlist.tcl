@@ -1,5 +1,9 @@
 read_db $::env(ODB_FILE)
-write_verilog $::env(NETLIST_FILE)
+if {[info exists ::env(NETLIST_REMOVE_CELLS)]} {
+  write_verilog -remove_cells $::env(NETLIST_REMOVE_CELLS) $::env(NETLIST_FILE)
+} else {
+  write_verilog $::env(NETLIST_FILE)
+}
 
 # FUNCTIONAL COPY
 # The RTL ties scan_out low and only the stitched chains drive it, so the copy
