@@ -19,14 +19,14 @@ lorca_dfa,core_area_um2,27139.8
 lorca_dfa,die_area_um2,28623
 lorca_dfa,excepted_endpoints,732
 lorca_dfa,exceptions,8
-lorca_dfa,hold_slack_ns,0.015927
+lorca_dfa,hold_slack_ns,0.015936
 lorca_dfa,max_delays_ns,1
 lorca_dfa,period_ns,1
-lorca_dfa,power_mw,82.2238
-lorca_dfa,setup_slack_ns,0.017301
-lorca_dfa,synth_cells,43594
-lorca_dfa,timed_endpoints,94236
-lorca_dfa,wire_length_um,470310
+lorca_dfa,power_mw,82.2243
+lorca_dfa,setup_slack_ns,0.017119
+lorca_dfa,synth_cells,45112
+lorca_dfa,timed_endpoints,94239
+lorca_dfa,wire_length_um,471130
 lorca_dfa4,bench_accept_all_bytes_per_cycle,1
 lorca_dfa4,bench_accept_all_reports_per_cycle,1
 lorca_dfa4,bench_burst_bytes_per_cycle,0.1667

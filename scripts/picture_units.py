@@ -26,6 +26,9 @@ UNITS = [
      lambda name: name.startswith(("u_apb_slave.", "u_apb_bridge.", "u_ctrl_regs.", "u_apb_reset.", "u_core_reset.",
                                    "u_pclk_mux."))),
 ]
+# A spare group is a few microns of two rows, so its cells are drawn grown by
+# SPARE_PAD on every side, over the other units.
+SPARE_LABEL, SPARE_PAD = UNITS[0][0], 0.6
 BUFFERS = ("clkbuf", "sram_clock_buffer", "hold", "rebuffer", "load_slew", "input", "output", "scan_in_buffer",
            "scan_out_buffer")
 BUFFER_LABEL, BUFFER_COLOUR = "clock tree and buffers", "#a0a0a0"
@@ -187,6 +190,8 @@ def main():
                                  int(box.center().y * 1000 - text.bbox().width() / 2))
             top.shapes(text_layer).insert(text.transformed(turn))
         elif name in units:
+            if units[name] == SPARE_LABEL:
+                box = box.enlarged(SPARE_PAD, SPARE_PAD)
             top.shapes(layers[units[name]]).insert(box)
             counts[units[name]] += 1
     top.shapes(die_layer).insert(db.DBox(*die))
@@ -223,7 +228,7 @@ def main():
     show(die_layer, "#fafafa", "#202020", 2)
     colours = dict((label, colour) for label, colour, _ in UNITS)
     colours[BUFFER_LABEL] = BUFFER_COLOUR
-    for label in labels:
+    for label in sorted(labels, key=lambda label: label == SPARE_LABEL):
         show(layers[label], colours[label], colours[label])
     show(macro_layer, MACRO_FILL, MACRO_FRAME, 2)
     show(text_layer, "#202020", "#202020")
