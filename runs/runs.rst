@@ -432,3 +432,77 @@ the core in um2. A record of each run stands beside this table.
      - not run
      - not read
      - ``signoff-four-lanes.rst``
+   * - base with spare cells, sign-off
+     - ``e8ef09d`` (working tree); ``0ce9149`` (its tree)
+     - 3
+     - GDS; failed only the record against release 1.1's figures, then
+       SIGNOFF PASS in the base commit's tree (29 passed, record 30 of 30);
+       own checks pass
+     - +17.3
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 9,153
+     - ``spares-base.rst``
+   * - base with spare cells, sign-off (``--record``)
+     - ``e8ef09d`` (working tree)
+     - 4
+     - GDS, SIGNOFF PASS with ``--record``; own checks pass
+     - +22.0
+     - 0
+     - +18.5
+     - 0
+     - 0
+     - 11,462
+     - ``spares-base.rst``
+   * - first four-lane changes, the ECO stage's own timing
+     - working tree before ``3d2753f``
+     - 4
+     - metal-only change, 0 router violations; missed setup into the new
+       register with spares chosen by their taps alone, then by the relaxed
+       places alone
+     - -49.9, -52.9 (flow constraints)
+     - not read
+     - +25.0
+     - n/a
+     - 0
+     - 11,462
+     - ``eco/README.rst``
+   * - change with late gates placed, sign-off
+     - ``3d2753f`` (working tree)
+     - 3
+     - change on the routed base; SIGNOFF PASS with ``--record`` (the run
+       before failed only the record, on the synthesis's cell count)
+     - +17.1
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 9,153
+     - ``release-1.2.rst``
+   * - change with late gates placed, sign-off
+     - ``3d2753f`` (working tree)
+     - 4
+     - change on the routed base; every check passed but frozen, which
+       listed the changed layers as held; frozen alone passed with M8, M9,
+       V7 and V8 held
+     - +22.8
+     - 0
+     - +18.5
+     - 0
+     - 0
+     - 11,462
+     - ``release-1.2.rst``
+   * - CI (.ci/run)
+     - ``3d2753f``
+     - 3 and 4
+     - base placement and proof, change on the placed base, register map
+       test, early and fault checks; passed in 749 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release-1.2.rst``

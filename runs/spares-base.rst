@@ -2,17 +2,25 @@ Base layouts with spare cells
 =============================
 
 Release 1.2 starts from a base layout of each level that carries spare
-cells, built from release 1.1's RTL with the flow of commit ``e8ef09d``:
-spare groups placed after global placement, their flops stitched into the
-chains, and the flow's hold margin raised from 15 to 25 ps. The figures
-below are from ``signoff run`` on the final layouts of that flow, built in
-the working tree from the content of ``e8ef09d`` (three lanes with
-``--record`` and, before it, without; four lanes with ``--record``). Both
-give SIGNOFF PASS with ``--record`` (28 passed; the three-lane run without it
-failed only the record check, against release 1.1's figures, which the
-spares and the margin move by design). The project's own checks passed on
-both: clock report, floorplan check, scan shift through 12 chains, four-state
-reset, BIST of the final netlist, crossings, densities and the spare check.
+cells, built from release 1.1's RTL with the flow of commit ``e8ef09d``
+(recorded in ``0ce9149``, the base commit): spare groups placed after global
+placement, their flops stitched into the chains, and the flow's hold margin
+raised from 15 to 25 ps. The figures below are from ``signoff run`` on the
+final layouts of that flow, built in the working tree from the content of
+``e8ef09d``.
+
+- Four lanes: SIGNOFF PASS with ``--record`` (28 passed).
+- Three lanes: the first run failed only the record check, against release
+  1.1's figures, which the spares and the margin move by design; ``signoff
+  run signoff/lorca_dfa.toml`` in the tree of ``0ce9149``, unpacked by ``make
+  base-tree`` and built there by its own flow (a final DEF equal byte for
+  byte to the working tree's), then gave SIGNOFF PASS: 29 passed, record 30
+  of 30.
+- The project's own checks passed on both: clock report, floorplan check,
+  scan shift through 12 chains, four-state reset, BIST of the final netlist,
+  crossings, densities and the spare check.
+- The four-lane base built in that tree equals the working tree's final DEF
+  byte for byte too.
 
 Spares
 ------
