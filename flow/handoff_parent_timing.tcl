@@ -272,7 +272,7 @@ foreach pin $trial_pins {
 # pin of the list stands in.
 set interface [dict get {
   func {
-    west  u_dfa0 s_axis_tkeep[7]  clk
+    west  u_dfa0 {s_axis_tkeep[7] s_axis_tdata[0]} clk
     east  u_dfa1 m_result_data[0] clk
     north u_dfa0 {apb_psel apb_paddr[0]} pclk
   }
