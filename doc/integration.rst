@@ -40,6 +40,8 @@ File                               Content
                                    flop from ``scan_in`` to ``scan_out``
 ``lorca_dfa_bist.txt``             the macro and its place for each bit of
                                    ``BIST_FAIL``
+``lorca_dfa_spares.txt``           every spare cell with its cell, centre and
+                                   state (free or used), from release 1.2
 ``manifest.txt``                   SHA-256 of every file above
 =================================  =============================================
 

@@ -123,3 +123,41 @@ Own checks
   runs/release-1.1-abstract-pins-four-lanes.lef``; parent trial: 42 signal
   pins, both clocks and 19 of 19 M9 straps of each net reached, 0
   violations, ``PARENT TIMING PASS`` at SS and FF.
+
+Release runs
+------------
+
+One clean clone of ``805be1e``, empty HOME, 8 threads, ``make base-tree``
+and then ``make signoff SIGNOFF_RECORD=--release`` and ``make
+lorca_dfa4-signoff SIGNOFF_RECORD=--release`` side by side, their sign-off
+runs taking turns on the lock:
+
+=================================  ==================  ==================
+Step                               ``lorca_dfa``       ``lorca_dfa4``
+=================================  ==================  ==================
+Base from the tree of ``0ce9149``  built from nothing  built from nothing
+Final DEF against the working      equal byte for      equal byte for
+tree's                             byte                byte
+Sign-off with ``--release``        SIGNOFF PASS, 30    SIGNOFF PASS, 30
+                                   passed              passed
+Own checks                         pass                pass
+Whole run                          2,092 s             2,967 s
+Hand-off at ``4a74978``            parent trial and    parent trial and
+                                   pin comparison      pin comparison
+                                   pass                pass
+=================================  ==================  ==================
+
+The first three-lane hand-off, at ``805be1e``, stopped in the parent trial's
+timing: the sign-off recorded no hold path from ``s_axis_tkeep[7]``, the
+trial's west pin. ``4a74978`` lets ``s_axis_tdata[0]`` stand in, as the
+north edge already did, and the hand-off then passed on the same clone:
+
+::
+
+  handoff: outline and 443 pins of the abstract equal runs/release-1.1-abstract-pins.lef
+  PARENT ROUTE PASS: 42 signal pins, both clocks and every supply strap reached
+  PARENT TIMING PASS: 40 trial pins timed through the func model at SS
+  PARENT TIMING PASS: 32 trial pins timed through the shift model at FF
+
+The manifests of both hand-offs are ``runs/release-1.2-manifest.txt`` and
+``runs/release-1.2-manifest-four-lanes.txt``.

@@ -506,3 +506,28 @@ the core in um2. A record of each run stands beside this table.
      - n/a
      - n/a
      - ``release-1.2.rst``
+   * - release 1.2, ``make signoff`` and ``make lorca_dfa4-signoff`` with
+       ``--release``, clean clone
+     - ``805be1e``
+     - 3 and 4
+     - base rebuilt from its commit, change, GDS; SIGNOFF PASS, 30 passed
+       each; own checks pass; hand-offs at ``4a74978`` pass
+     - +17.1; +22.8
+     - 0; 0
+     - +15.9; +18.5
+     - 0
+     - 0
+     - 9,153; 11,462
+     - ``release-1.2.rst``
+   * - release 1.2, CI (.ci/run)
+     - ``4a74978``
+     - 3 and 4
+     - base placement and proof, change on the placed base, register map
+       test, early and fault checks; passed in 593 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release-1.2.rst``
