@@ -161,3 +161,21 @@ north edge already did, and the hand-off then passed on the same clone:
 
 The manifests of both hand-offs are ``runs/release-1.2-manifest.txt`` and
 ``runs/release-1.2-manifest-four-lanes.txt``.
+
+Bump study
+----------
+
+``make ir-bumps`` and ``make lorca_dfa4-ir-bumps`` with ``BUMP_PITCH`` 50 and
+35, on the layouts of ``ac1160d`` in the working tree (equal to the
+release's byte for byte), worst drop of each rail:
+
+==============  ======================  ======================
+Bump pitch      ``lorca_dfa``           ``lorca_dfa4``
+==============  ======================  ======================
+50 um           VDD 2.59%, VSS 2.52%    VDD 2.95%, VSS 3.56%
+                                        (over the 3% budget)
+35 um           VDD 1.38%, VSS 1.92%    VDD 1.82%, VSS 1.83%
+==============  ======================  ======================
+
+Release 1.1 had VSS 2.75% and 3.63% at 50 um. The four-lane block still
+needs bumps at 35 um or closer.
