@@ -4,9 +4,6 @@
 create_clock -name clk -period 1000 -waveform {0 500} [get_ports clk]
 create_clock -name pclk -period 10000 -waveform {0 5000} [get_ports pclk]
 
-set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold 10 [all_clocks]
-
 # TEST CLOCK MUX
 # The mux passes pclk in mission mode and clk in scan mode. Behind the tree
 # its two inputs are declared as clocks of their own at its output and made
@@ -29,6 +26,12 @@ if {$tree_built} {
   set_disable_timing -from B1 -to Y $apb_clock_cell
   set apb_mission_clock pclk
 }
+
+# UNCERTAINTY
+# Set once the mux's generated clocks exist, so that the APB domain gets the
+# same hold and setup margin as in the sign-off modes.
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE INPUTS
 # scan_mode is held in every sign-off mode (0 in func and bist, 1 in shift), so

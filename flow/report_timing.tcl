@@ -7,25 +7,38 @@ set parasitics [expr {[info exists ::env(TIMING_PARASITICS)] ? $::env(TIMING_PAR
 if {$tree} {
   set ::clock_tree_built 1
 }
+source [file join [file dirname [info script]] rc.tcl]
+
+# The wires come before the constraints, whose port budgets take the mean
+# clock arrival on them, and again behind them.
+proc wires {parasitics} {
+  switch $parasitics {
+    placement {estimate_parasitics -placement}
+    global_routing {estimate_parasitics -global_routing}
+    extract {
+      # The timer takes extracted wires only from a SPEF file.
+      set spef $::env(REPORT_DIR)/lorca_dfa_$::mode.spef
+      if {![file exists $spef]} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        write_spef $spef
+      }
+      read_spef $spef
+    }
+    default {error "unknown parasitics $parasitics"}
+  }
+}
+file delete $::env(REPORT_DIR)/lorca_dfa_$mode.spef
+if {$tree} {
+  wires $parasitics
+}
 puts "TIMING: reading constraints/$mode.sdc"
 read_sdc constraints/$mode.sdc
 puts "TIMING: constraints read"
-source [file join [file dirname [info script]] rc.tcl]
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
-switch $parasitics {
-  placement {estimate_parasitics -placement}
-  global_routing {estimate_parasitics -global_routing}
-  extract {
-    # The timer takes extracted wires only from a SPEF file.
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(REPORT_DIR)/lorca_dfa_$mode.spef
-    read_spef $::env(REPORT_DIR)/lorca_dfa_$mode.spef
-  }
-  default {error "unknown parasitics $parasitics"}
-}
+wires $parasitics
 
 check_setup -verbose
 

@@ -6,21 +6,35 @@ read_kit_lefs
 read_kit_liberty $corner
 read_def $::env(CLOCK_DEF)
 set mode $::env(CLOCK_MODE)
+
+# The wires come before the constraints, whose port budgets take the mean
+# clock arrival on them, and again behind them.
+proc wires {} {
+  global platform mode corner
+  if {$::env(CLOCK_PARASITICS) eq "extract"} {
+    # The timer takes extracted wires only from a SPEF file.
+    set spef [file rootname $::env(CLOCK_DEF)]_${mode}_$corner.spef
+    if {![file exists $spef]} {
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+      write_spef $spef
+    }
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
+  }
+}
+if {$::env(CLOCK_PARASITICS) ne "extract"} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+set spef [file rootname $::env(CLOCK_DEF)]_${mode}_$corner.spef
+file delete $spef
+wires
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-if {$::env(CLOCK_PARASITICS) eq "extract"} {
-  # The timer takes extracted wires only from a SPEF file.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef [file rootname $::env(CLOCK_DEF)]_${mode}_$corner.spef
-  write_spef $spef
-  read_spef $spef
-} else {
-  source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
+wires
 report_checks -path_delay max -format end > /dev/null
 
 # Latency of a clock pin's rising edge, midway between early and late

@@ -1,13 +1,16 @@
 # DESIGN AND CONSTRAINTS
 source [file join [file dirname [info script]] ../flow/views.tcl]
 read_db $::env(ODB_FILE)
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 source [file join [file dirname [info script]] ../flow/rc.tcl]
-set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(CROSSING_DIR)/crossings.spef
+# The wires come before the constraints, whose port budgets take the mean
+# clock arrival on them, and again behind them.
+read_spef $::env(CROSSING_DIR)/crossings.spef
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 read_spef $::env(CROSSING_DIR)/crossings.spef
 
 # PATH GROUPS
