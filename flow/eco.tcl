@@ -40,12 +40,17 @@ report_slack before
 set before [net_pins $block]
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+source [file join [file dirname [info script]] port_buffers.tcl]
+puts "HOLD: [hold_ports 1] port buffers and their nets held"
+unset_dont_use $::env(ECO_HOLD_CELLS)
 if {[info exists ::env(ECO_HOLD_REPAIR)] && $::env(ECO_HOLD_REPAIR) ne ""} {
   source $::env(ECO_HOLD_REPAIR)
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
+set_dont_use $::env(ECO_HOLD_CELLS)
+hold_ports 0
 detailed_placement
 check_placement -verbose
 

@@ -3,3 +3,5 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 export LANE_CHANNEL_WIDTH = 17.0
+# Release 1.1 met func setup at SS with +33.6 ps at four lanes.
+export SETUP_SLACK_MARGIN = 40

@@ -76,17 +76,29 @@ foreach name $::sram_clock_pins {
   incr count
 }
 global_connect
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # PORT BUDGETS BEHIND THE TREE
 # The port delays count from the mean clock arrival, which exists only now,
-# and the test clock mux gets its two generated clocks.
+# and the test clock mux gets its two generated clocks. The mean is taken on
+# estimated wires, as sign-off takes it on extracted ones: taken without
+# wires, it put the port paths 7 ps off at SS.
+detailed_placement
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_FILE)
 set_propagated_clock [all_clocks]
-detailed_placement
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing_helper
+# Setup first, then hold with the kit's delay cells freed and the port
+# buffers held.
+repair_timing_helper -setup
+source [file join [file dirname [info script]] port_buffers.tcl]
+puts "HOLD: [hold_ports 1] port buffers and their nets held"
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $::env(HOLD_CELLS)
+hold_ports 0
 detailed_placement
 check_placement -verbose

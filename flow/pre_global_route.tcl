@@ -9,3 +9,10 @@ set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.15
+
+# HOLD REPAIR
+# As behind the tree, with the kit's delay cells freed and the port buffers
+# and nets held; the hook behind global routing undoes both.
+source [file join [file dirname [info script]] port_buffers.tcl]
+puts "HOLD: [hold_ports 1] port buffers and their nets held"
+unset_dont_use $::env(HOLD_CELLS)

@@ -346,7 +346,7 @@ if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)} {
         continue
       }
       set master_name [[[$iterm getInst] getMaster] getName]
-      if {[string match BUF* $master_name]} {
+      if {[regexp {^(BUF|HB)} $master_name]} {
         set out [[[$iterm getInst] findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend loads {*}[through_buffers $out]
@@ -357,6 +357,29 @@ if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)} {
     }
     foreach bterm [$net getBTerms] {
       lappend loads $bterm
+    }
+    return $loads
+  }
+  # Loads of a hop behind buffers and pairs of inverters, which repair puts
+  # on a flop's output after the tree
+  proc hop_loads {net {inverted 0}} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|HB|INV)} $master_name]} {
+        set out [[[$iterm getInst] findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend loads {*}[hop_loads $out [expr {$inverted ^ [string match INV* $master_name]}]]
+        }
+      } elseif {!$inverted} {
+        lappend loads $iterm
+      }
+    }
+    if {!$inverted} {
+      lappend loads {*}[$net getBTerms]
     }
     return $loads
   }
@@ -375,7 +398,7 @@ if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)} {
     set last ""
     while {$net ne "NULL"} {
       set next {}
-      foreach load [through_buffers $net] {
+      foreach load [hop_loads $net] {
         if {[string match *dbBTerm* $load]} {
           if {[$load getName] eq "scan_out\[$chain\]"} {
             set next done

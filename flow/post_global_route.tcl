@@ -1,0 +1,3 @@
+# HOLD REPAIR DONE
+hold_ports 0
+set_dont_use $::env(HOLD_CELLS)
