@@ -47,18 +47,18 @@ PLACE_INPUTS = $(BUILD)/floorplan/lorca_dfa.def $(FLOW_SETTINGS) flow/post_place
   flow/check_place.tcl flow/report_timing.tcl flow/write_def.tcl flow/picture.tcl constraints/flow.sdc constraints/func.sdc constraints/bist.sdc \
   constraints/shift.sdc scripts/check_floorplan.tcl flow/kit_views.tcl scripts/cell_mix.tcl
 MODE_SDC = constraints/flow.sdc constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
-CTS_INPUTS = $(BUILD)/place/lorca_dfa.def $(FLOW_SETTINGS) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/rc.tcl \
+CTS_INPUTS = $(BUILD)/place/lorca_dfa.def $(FLOW_SETTINGS) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/port_buffers.tcl flow/rc.tcl \
   flow/views.tcl flow/report_timing.tcl flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl \
   flow/kit_views.tcl
-ROUTE_INPUTS = $(BUILD)/cts/lorca_dfa.def $(FLOW_SETTINGS) flow/route.mk flow/pre_global_route.tcl flow/rc.tcl flow/views.tcl \
+ROUTE_INPUTS = $(BUILD)/cts/lorca_dfa.def $(FLOW_SETTINGS) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/port_buffers.tcl flow/rc.tcl flow/views.tcl \
   flow/report_timing.tcl \
   flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl \
   flow/kit_views.tcl
-ECO_INPUTS = $(BUILD)/route/lorca_dfa.def $(FLOW_SETTINGS) flow/cts.mk flow/route.mk flow/eco.tcl flow/routed_session.tcl $(ECO_HOLD_REPAIR) \
+ECO_INPUTS = $(BUILD)/route/lorca_dfa.def $(FLOW_SETTINGS) flow/cts.mk flow/route.mk flow/eco.tcl flow/port_buffers.tcl flow/routed_session.tcl $(ECO_HOLD_REPAIR) \
   flow/rc.tcl flow/views.tcl \
   flow/report_timing.tcl flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl \
   flow/kit_views.tcl
-FINAL_INPUTS = $(ECO_DIR)/lorca_dfa.odb $(BASE_BUILD)/final/lorca_dfa.sdc $(FLOW_SETTINGS) flow/rc.tcl flow/write_def.tcl \
+FINAL_INPUTS = $(BUILD)/eco/lorca_dfa.def $(FLOW_SETTINGS) flow/route.mk flow/rc.tcl flow/write_def.tcl \
   scripts/check_floorplan.tcl flow/kit_views.tcl scripts/cell_mix.tcl flow/picture.tcl scripts/picture_units.py
 # A setting of the stock flow, as it resolves with the project's
 FLOW_SETTING = $(shell $(FLOW_MAKE) print-$(1) | sed -n 's/^$(1): //p')
@@ -159,6 +159,8 @@ do-cts:
 	mkdir -p $(BUILD)/cts
 	cp $(FLOW_RESULTS)/4_cts.odb $(BUILD)/cts/lorca_dfa.odb
 	cp $(FLOW_RESULTS)/4_cts.sdc $(BUILD)/cts/lorca_dfa.sdc
+	cp $(FLOW_RESULTS)/scan_chains.txt $(BUILD)/cts/scan_chains.txt
+	grep "^SCAN: hops" $(FLOW_WORK)/logs/asap7/lorca_dfa/base/4_1_cts.log
 	ODB_FILE=$(FLOW_RESULTS)/4_cts.odb DEF_FILE=$(BUILD)/cts/lorca_dfa.def $(LAYOUT_TCL) flow/write_def.tcl
 	grep "^SRAM CLOCK" $(FLOW_WORK)/logs/asap7/lorca_dfa/base/4_1_cts.log
 	$(MAKE) --no-print-directory stage-timing STAGE=cts ODB=$(FLOW_RESULTS)/4_cts.odb PARASITICS=placement
@@ -213,7 +215,7 @@ do-eco:
 	mkdir -p $(BUILD)/eco
 	ECO_INPUT=$(BUILD)/route/lorca_dfa.odb ECO_OUTPUT=$(BUILD)/eco/lorca_dfa.odb ECO_DIR=$(BUILD)/eco \
 	  ECO_DONT_USE="$(call FLOW_SETTING,DONT_USE_CELLS)" ECO_FILL_CELLS="$(call FLOW_SETTING,FILL_CELLS)" \
-	  ECO_HOLD_MARGIN=$(call FLOW_SETTING,HOLD_SLACK_MARGIN) ECO_HOLD_REPAIR=$(ECO_HOLD_REPAIR) $(OWN_SESSION) \
+	  ECO_HOLD_MARGIN=$(call FLOW_SETTING,HOLD_SLACK_MARGIN) ECO_SETUP_MARGIN=$(call FLOW_SETTING,SETUP_SLACK_MARGIN) ECO_HOLD_CELLS="$(call FLOW_SETTING,HOLD_CELLS)" ECO_HOLD_REPAIR=$(ECO_HOLD_REPAIR) $(OWN_SESSION) \
 	  $(LAYOUT_TCL) flow/eco.tcl \
 	  > $(BUILD)/eco/eco.log 2>&1 || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
 	grep "^ECO:" $(BUILD)/eco/eco.log
@@ -225,19 +227,21 @@ do-eco:
 	$(MAKE) --no-print-directory check-floorplan STAGE=eco
 	flow/stamp.sh -w $(STAMPS)/eco $(ECO_INPUTS)
 
-# BASE LAYOUT
-# Release 1.2 is a metal-only change of a base layout that carries spare
-# cells. The base comes from its own commit: that commit's tree is unpacked
-# into the build folder and builds its layout there with its own flow, from
-# nothing, as the stages above would.
-BASE_COMMIT := 0ce9149addc021dda25fb7756627b76529333e46
-BASE_TREE := build/base/tree
+# METAL-ONLY CHANGE
+# A later change can be made in the spare cells of a released layout, on
+# signal wiring alone, as eco/README.rst describes. BASE_COMMIT names the
+# released base, whose tree is unpacked into the build folder and builds its
+# layout there from nothing; left empty, the base is this checkout's own
+# final layout. ECO_PATCH, ECO_TAPS and ECO_MAPPING name the change's files.
+BASE_COMMIT ?=
+BASE_TREE := $(if $(BASE_COMMIT),build/base/tree,.)
 BASE_BUILD := $(BASE_TREE)/$(BUILD)
 
-.PHONY: base-tree base base-place metal-eco do-metal-eco eco-mapping eco-netlist
+.PHONY: base-tree base base-place metal-eco do-metal-eco eco-mapping eco-netlist eco-inputs
 
 base-tree:
-	@if [ "$$(cat $(BASE_TREE)/.commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+	@if [ -z "$(BASE_COMMIT)" ]; then echo "base: this checkout"; \
+	elif [ "$$(cat $(BASE_TREE)/.commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
 	  git cat-file -e "$(BASE_COMMIT)^{commit}" 2>/dev/null || { echo "base: commit $(BASE_COMMIT) is not in this clone"; exit 1; }; \
 	  rm -rf $(BASE_TREE) $(BASE_TREE).unpack && mkdir -p $(BASE_TREE).unpack && \
 	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE).unpack && echo $(BASE_COMMIT) > $(BASE_TREE).unpack/.commit && \
@@ -250,24 +254,28 @@ base: base-tree
 base-place: base-tree
 	$(MAKE) --no-print-directory -C $(BASE_TREE) LEVEL=$(LEVEL) place
 
-# METAL-ONLY CHANGE: the patch in eco/ mapped onto free spares of the base's
-# final database by the committed mapping, and only the nets whose pins
-# changed routed again
-ECO_PATCH := eco/rule_rejected.v
-ECO_TAPS := eco/taps.txt
-ECO_MAPPING := eco/mapping_$(LEVEL).txt
+# The patch in ECO_PATCH mapped onto free spares of the base's final
+# database by the committed mapping, and only the nets whose pins changed
+# routed again
+ECO_PATCH ?=
+ECO_TAPS ?=
+ECO_MAPPING ?= $(if $(ECO_PATCH),eco/mapping_$(LEVEL).txt)
 ECO_DIR := $(BUILD)/metal_eco
 ECO_SESSION = ECO_PATCH=$(ECO_PATCH) ECO_TAPS=$(ECO_TAPS) $(OWN_SESSION) $(LAYOUT_TCL)
 METAL_ECO_INPUTS = $(BASE_BUILD)/final/lorca_dfa.odb $(ECO_PATCH) $(ECO_TAPS) $(ECO_MAPPING) flow/metal_eco.tcl flow/routed_session.tcl flow/views.tcl \
   flow/rc.tcl constraints/flow.sdc
 
-metal-eco: base
+eco-inputs:
+	@test -n "$(ECO_PATCH)" -a -f "$(ECO_PATCH)" -a -f "$(ECO_TAPS)" || \
+	  { echo "metal-eco: give the change as ECO_PATCH and ECO_TAPS (eco/README.rst)"; exit 1; }
+
+metal-eco: eco-inputs base
 	@flow/stamp.sh $(STAMPS)/metal_eco $(METAL_ECO_INPUTS) && echo "metal-eco: inputs unchanged" || \
 	  $(MAKE) --no-print-directory do-metal-eco
 
 do-metal-eco:
 	@test -f $(ECO_MAPPING) || { echo "metal-eco: no $(ECO_MAPPING), which make eco-mapping writes"; exit 1; }
-	rm -rf $(ECO_DIR) $(STAMPS)/final
+	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR) $(STAMPS)
 	ECO_BASE=$(BASE_BUILD)/final/lorca_dfa.odb ECO_OUTPUT=$(ECO_DIR)/lorca_dfa.odb ECO_DIR=$(ECO_DIR) ECO_MAPPING=$(ECO_MAPPING) \
 	  ECO_ROUTE=1 $(ECO_SESSION) flow/metal_eco.tcl > $(ECO_DIR)/eco.log 2>&1 || \
@@ -279,7 +287,7 @@ do-metal-eco:
 
 # The nearest free spares for each patch cell, chosen on the base's final
 # database, written as the committed mapping
-eco-mapping: base
+eco-mapping: eco-inputs base
 	rm -rf $(ECO_DIR)/mapping
 	mkdir -p $(ECO_DIR)/mapping
 	ECO_BASE=$(BASE_BUILD)/final/lorca_dfa.odb ECO_OUTPUT=$(ECO_DIR)/mapping/lorca_dfa.odb ECO_DIR=$(ECO_DIR)/mapping \
@@ -292,7 +300,7 @@ eco-mapping: base
 # The same patch on the placed base, without routing, for a quick netlist,
 # written with the placed base's own netlist, both without the tap cells,
 # which have no model
-eco-netlist: base-place
+eco-netlist: eco-inputs base-place
 	rm -rf $(ECO_DIR)/place
 	mkdir -p $(ECO_DIR)/place
 	ECO_BASE=$(BASE_BUILD)/place/lorca_dfa.odb ECO_OUTPUT=$(ECO_DIR)/place/lorca_dfa.odb ECO_DIR=$(ECO_DIR)/place \
@@ -306,20 +314,18 @@ eco-netlist: base-place
 	    { tail $(ECO_DIR)/place/write_$$design.log; exit 1; }; \
 	done
 
-# FINISH: the final database after the change, with the base's fill, its
-# DEF, netlist and GDS merged with the kit's cells
-final: metal-eco
+# FINISH: fill, the final database, its DEF, netlist and GDS merged with the
+# kit's cells
+final: eco
 	@flow/stamp.sh $(STAMPS)/final $(FINAL_INPUTS) && echo "final: inputs unchanged" || \
 	  $(MAKE) --no-print-directory do-final
 
 do-final:
 	rm -rf $(BUILD)/final
-	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/6_*
-	cp $(ECO_DIR)/lorca_dfa.odb $(FLOW_RESULTS)/6_1_fill.odb
-	cp $(BASE_BUILD)/final/lorca_dfa.sdc $(FLOW_RESULTS)/6_1_fill.sdc
-	cp $(BASE_BUILD)/final/lorca_dfa.sdc $(FLOW_RESULTS)/5_route.sdc
-	$(FLOW_MAKE) do-6_final.sdc do-6_report do-gds
+	cp $(BUILD)/eco/lorca_dfa.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(BUILD)/eco/lorca_dfa.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(BUILD)/final
 	for kind in odb def gds v sdc; do cp $(FLOW_RESULTS)/6_final.$$kind $(BUILD)/final/lorca_dfa.$$kind; done
 	grep -E "PSM-|Worstcase voltage|Average IR|Worstcase IR|Percentage drop" $(FLOW_WORK)/logs/asap7/lorca_dfa/base/6_report.log || true
@@ -368,8 +374,8 @@ do-handoff:
 	HANDOFF_LEF=$(HANDOFF)/lorca_dfa.lef $(HANDOFF_SESSION) flow/handoff_check.tcl > $(HANDOFF_WORK)/check.log 2>&1 || \
 	  { tail -20 $(HANDOFF_WORK)/check.log; exit 1; }
 	@grep "^LEF CHECK" $(HANDOFF_WORK)/check.log
-	@# The metal-only change keeps the abstract's outline and pins: the lines
-	@# from MACRO up to OBS equal release 1.1's.
+	@# The outline and pins stay as in release 1.1: the abstract's lines from
+	@# MACRO up to OBS equal that release's.
 	awk '/^MACRO/ {keep = 1} /^  OBS/ {keep = 0} keep' $(HANDOFF)/lorca_dfa.lef > $(HANDOFF_WORK)/abstract_pins.lef
 	grep -v "^#" $(ABSTRACT_PINS) | diff - $(HANDOFF_WORK)/abstract_pins.lef > $(HANDOFF_WORK)/abstract_pins.diff || \
 	  { head -20 $(HANDOFF_WORK)/abstract_pins.diff; echo "handoff: the abstract's outline or pins differ from $(ABSTRACT_PINS)"; exit 1; }
@@ -498,7 +504,7 @@ stage-clocks:
 # OWN CHECKS of a stage's DEF against the floorplan and scan targets
 check-floorplan:
 	CHECK_DEF=$(BUILD)/$(STAGE)/lorca_dfa.def CHECK_CONFIG="$(FLOW_SETTINGS)" CHECK_STAGE=$(STAGE) \
-	  CHECK_CHAINS=$(if $(filter place,$(STAGE)),1,0) openroad -exit -no_splash -no_init -threads 8 \
+	  CHECK_CHAINS=$(if $(filter floorplan,$(STAGE)),0,1) openroad -exit -no_splash -no_init -threads 8 \
 	  scripts/check_floorplan.tcl > $(BUILD)/$(STAGE)/check_floorplan.txt 2>&1 || true
 	@grep -v "^\[INFO\|^read\|^OpenROAD\|^Features\|^This program\|^Components" $(BUILD)/$(STAGE)/check_floorplan.txt
 	@grep -q "^FLOORPLAN CHECK PASS" $(BUILD)/$(STAGE)/check_floorplan.txt
@@ -545,7 +551,7 @@ check-floorplan-fault: place
 DFT_DIR := $(LEVEL_DIR)/dft
 GATE_NETLIST ?= $(BUILD)/final/lorca_dfa.v
 GATE_RUN ?= $(DFT_DIR)/final
-SCAN_CHAINS := $(BASE_BUILD)/place/scan_chains.txt
+SCAN_CHAINS := $(BUILD)/cts/scan_chains.txt
 GATE_CELLS := $(DFT_DIR)/cells/cells.f
 SRAM_MODELS := tb/sram_fault_pkg.sv model/fakeram7_256x32.sv model/fakeram_256x64.sv model/fakeram_256x128.sv
 
@@ -583,17 +589,19 @@ bist-sim: gate-inputs
 	$(call GATE_TEST,bist,$(BENCH_PACKAGES) tb/lorca_dfa_tb.sv,lorca_dfa_tb,BENCH,-I tb +test=bist +pclk_ns=4.1 +period_ns=1.0)
 
 # The testbench's register map test on the netlist: ID, and STATUS.RULE_REJECTED
-# in every rejection case. The base's netlist, which lacks the change, must
-# fail it.
+# in every rejection case. A copy whose RULE_REJECTED register never loads
+# must fail it.
 status-sim: gate-inputs
 	$(call GATE_TEST,status,$(BENCH_PACKAGES) tb/lorca_dfa_tb.sv,lorca_dfa_tb,BENCH,-I tb +test=rule_status +pclk_ns=4.1 +period_ns=1.0)
 
-STATUS_FAULT_NETLIST ?= $(BASE_BUILD)/final/lorca_dfa.v
 status-sim-fault: gate-inputs
 	rm -rf $(DFT_DIR)/fault/status
-	! $(MAKE) --no-print-directory status-sim GATE_NETLIST=$(STATUS_FAULT_NETLIST) GATE_RUN=$(DFT_DIR)/fault
+	mkdir -p $(DFT_DIR)/fault
+	python3 scripts/netlist_fault.py tie-pin $(GATE_NETLIST) 'u_ctrl_regs.rule_rejected$$_DFFE_PP_' D 0 \
+	  $(DFT_DIR)/fault/status_stuck.v
+	! $(MAKE) --no-print-directory status-sim GATE_NETLIST=$(DFT_DIR)/fault/status_stuck.v GATE_RUN=$(DFT_DIR)/fault
 	@grep "^BENCH FAIL" $(DFT_DIR)/fault/status/sim.log | head -3
-	@echo "status-sim-fault: the base netlist without the change fails the test, as it must"
+	@echo "status-sim-fault: the netlist whose RULE_REJECTED never loads fails the test, as it must"
 
 # Chain 5 with its flop 500 fed from the scan input of flop 499, which drops
 # out of the chain, so the chain delivers one edge early with the other parity.
@@ -637,7 +645,8 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_OUT := $(LEVEL_DIR)/signoff
 
-.PHONY: lock function early ci signoff signoff-timing own-checks crossings densities ir-bumps worst-paths spares spares-fault
+.PHONY: lock function early ci signoff signoff-timing own-checks crossings densities ir-bumps worst-paths spares spares-fault \
+  hold-report power-breakdown
 
 lock:
 	$(SIGNOFF) lock
@@ -652,8 +661,8 @@ endif
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 6 --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
-early: base-place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BASE_BUILD)/place/lorca_dfa.def --out $(SIGNOFF_OUT)/early
+early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/lorca_dfa.def --out $(SIGNOFF_OUT)/early
 
 # Timing groups alone, between layouts
 TIMING_CHECKS := slack,electrical,clocks,sdc,constrained,exceptions,parasitics,corners
@@ -667,7 +676,7 @@ signoff-timing:
 # writes them to runs/signoff.csv, to be committed.
 SIGNOFF_RECORD ?=
 signoff:
-	rm -rf $(STAMPS) $(FLOW_WORK) $(addprefix $(BUILD)/,synth floorplan place cts route eco metal_eco final) $(BASE_BUILD)
+	rm -rf $(STAMPS) $(FLOW_WORK) $(addprefix $(BUILD)/,synth floorplan place cts route eco metal_eco final)
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final
 	mkdir -p $(SIGNOFF_OUT)
@@ -700,6 +709,7 @@ own-checks:
 	$(MAKE) --no-print-directory crossings
 	$(MAKE) --no-print-directory densities
 	$(MAKE) --no-print-directory spares
+	$(MAKE) --no-print-directory power-breakdown
 
 # Cell area over free area in each lane channel and strip of the final
 # layout, for the run records
@@ -710,7 +720,7 @@ densities:
 
 # Spare groups of a layout: the whole mix in every group, the free spares
 # tied and open, SPARE_USED of them in use, and the reach from each register
-SPARE_USED ?= $(shell grep -c '_ASAP7_75t_R ' $(ECO_PATCH))
+SPARE_USED ?= $(if $(ECO_PATCH),$(shell grep -c '_ASAP7_75t_R ' $(ECO_PATCH)),0)
 SPARE_STAGE ?= final
 spares:
 	SPARE_DEF=$(BUILD)/$(SPARE_STAGE)/lorca_dfa.def SPARE_USED=$(SPARE_USED) openroad -exit -no_splash -no_init \
@@ -741,27 +751,44 @@ crossings:
 	  { grep "^CROSSING" $(BUILD)/final/crossings/crossings.log || tail $(BUILD)/final/crossings/crossings.log; exit 1; }
 	@grep "^CROSSING" $(BUILD)/final/crossings/crossings.log
 
+# Hold cells of a layout by path class, and the clock skew, leaf and distance
+# of each scan hop at FF, for the run records
+HOLD_DEF ?= $(BUILD)/final/lorca_dfa.def
+HOLD_OUT ?= $(BUILD)/final/hold
+hold-report:
+	mkdir -p $(HOLD_OUT)
+	HOLD_DEF=$(HOLD_DEF) HOLD_CHAINS=$(SCAN_CHAINS) HOLD_OUT=$(HOLD_OUT) openroad -exit -no_splash -no_init -threads 4 \
+	  scripts/hold_report.tcl > $(HOLD_OUT)/hold_report.log 2>&1 || { grep "^ERROR" $(HOLD_OUT)/hold_report.log || tail $(HOLD_OUT)/hold_report.log; exit 1; }
+	@grep "^HOLD" $(HOLD_OUT)/hold_report.log
+
+# Power of the signed-off layout by group, from the sign-off's power report
+power-breakdown:
+	python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/full $(BUILD)/final/lorca_dfa.def
+
 # The three worst setup paths at SS and hold paths at FF of each mode, as a
 # table for the run records
 worst-paths:
 	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/full --output $(SIGNOFF_OUT)/worst_paths.rst
 
-# CI: the RTL checks of the new RTL run beside the base's placement, the
-# base's own equivalence proof and checks of its spares, the change on the
-# placed base, and the register map test on that netlist and on the base's.
-# Routing, the change on the routed base and the sign-off run in make signoff.
+# CI: the RTL checks run beside the flow through global placement, then the
+# equivalence proof of the placed netlist, the early constraint check, the
+# floorplan and spare checks, and the register map test on the placed netlist.
+# Routing and the sign-off run in make signoff.
+PLACE_NETLIST := $(BUILD)/place/lorca_dfa_sim.v
 ci:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/function.rc
 	@echo "ci: RTL checks started in the background, log in $(SIGNOFF_OUT)/function.log"
 	@( $(MAKE) --no-print-directory function > $(SIGNOFF_OUT)/function.log 2>&1; echo $$? > $(SIGNOFF_OUT)/function.rc ) &
-	$(MAKE) --no-print-directory base-place
-	$(MAKE) --no-print-directory -C $(BASE_TREE) LEVEL=$(LEVEL) equiv spares SPARE_STAGE=place
-	$(if $(filter lorca_dfa,$(LEVEL)),$(MAKE) --no-print-directory -C $(BASE_TREE) check-floorplan-fault spares-fault)
-	$(MAKE) --no-print-directory eco-netlist
-	$(MAKE) --no-print-directory status-sim GATE_NETLIST=$(ECO_DIR)/place/lorca_dfa.v GATE_RUN=$(DFT_DIR)/place
-	$(MAKE) --no-print-directory status-sim-fault GATE_NETLIST=$(ECO_DIR)/place/lorca_dfa.v STATUS_FAULT_NETLIST=$(ECO_DIR)/place/base.v
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
+	$(if $(filter lorca_dfa,$(LEVEL)),$(MAKE) --no-print-directory check-floorplan-fault spares-fault)
+	$(MAKE) --no-print-directory spares SPARE_STAGE=place
+	ODB_FILE=$(BUILD)/place/lorca_dfa.odb NETLIST_FILE=$(PLACE_NETLIST) NETLIST_REMOVE_CELLS=TAPCELL_ASAP7_75t_R \
+	  $(LAYOUT_TCL) flow/write_netlist.tcl > $(BUILD)/place/write_netlist.log 2>&1 || { tail $(BUILD)/place/write_netlist.log; exit 1; }
+	$(MAKE) --no-print-directory status-sim GATE_NETLIST=$(PLACE_NETLIST) GATE_RUN=$(DFT_DIR)/place
+	$(MAKE) --no-print-directory status-sim-fault GATE_NETLIST=$(PLACE_NETLIST)
 	@while [ ! -f $(SIGNOFF_OUT)/function.rc ]; do sleep 10; done
 	@tail -n 20 $(SIGNOFF_OUT)/function.log
 	@test "$$(cat $(SIGNOFF_OUT)/function.rc)" = 0

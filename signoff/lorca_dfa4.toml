@@ -6,16 +6,6 @@ synth = "build/lorca_dfa4/flow/synth/lorca_dfa.v"
 def = "build/lorca_dfa4/flow/final/lorca_dfa.def"
 gds = "build/lorca_dfa4/flow/final/lorca_dfa.gds"
 
-# METAL-ONLY CHANGE
-# The layout is the base layout, rebuilt from its own commit, with the patch
-# in eco/ on its spare cells and only the touched nets routed again.
-
-[frozen]
-start = "build/base/tree/build/lorca_dfa4/flow/final/lorca_dfa.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "register map revision 1 is made in spare cells of the base by signal wiring on M1 to M7 alone; cells, places, fill, the clock tree and the M8 and M9 grid with its vias stay as in the base"
-
 # MODES
 
 [[mode]]
