@@ -408,6 +408,7 @@ module lorca_dfa #(
   result_egress #(.LANES(LANES)) u_result_egress (
     .clk             (clk),
     .core_reset      (core_reset),
+    .scan_en         (scan_en),
     .res_valid       (res_valid),
     .res_slot        (res_slot),
     .res_data        (res_data),

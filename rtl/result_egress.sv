@@ -4,6 +4,7 @@ module result_egress #(
 ) (
   input  logic                clk,
   input  logic                core_reset,
+  input  logic                scan_en,
 
   // FROM THE LANES
   input  logic [LANES-1:0]    res_valid,
@@ -124,10 +125,23 @@ module result_egress #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push) begin
-        body_slot[write_pointer] <= middle_slot;
-        body_data[write_pointer] <= middle_data;
+    // Each body entry has a clock gate, open while a result stands in the
+    // mid-die register with the write pointer on the entry. The enable leaves
+    // out m_result_ready, so the gate adds no path from the port; an entry
+    // written while the result goes to the head instead is not in the body.
+    for (genvar entry = 0; entry < BODY_DEPTH; entry++) begin : gen_body
+      logic entry_clk;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (middle_valid & (write_pointer == 4'(entry))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        body_slot[entry] <= middle_slot;
+        body_data[entry] <= middle_data;
       end
     end
 
