@@ -5,3 +5,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export LANE_CHANNEL_WIDTH = 17.0
 # Release 1.1 met func setup at SS with +33.6 ps at four lanes.
 export SETUP_SLACK_MARGIN = 40
+# At a quarter kept back, two edges in the south strip at the middle of the
+# die went over by one track each though tracks were free; a fifth is still
+# a reserve for detailed routing.
+export LOWER_LAYER_ADJUSTMENT = 0.20

@@ -5,7 +5,7 @@
 # overflowed at that reserve lay on M6 over the leaf macros, on edges that
 # still had free tracks, so M6 keeps none back and M5 and M7, which have room
 # to spare over the whole die, keep less. Detailed routing judges the result.
-set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M2-M4 $::env(LOWER_LAYER_ADJUSTMENT)
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.15

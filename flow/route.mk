@@ -3,6 +3,8 @@
 # floorplan settings.
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+# The share of M2 to M4 that global routing keeps back
+export LOWER_LAYER_ADJUSTMENT = 0.25
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
