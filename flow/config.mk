@@ -33,6 +33,11 @@ export override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFAS
 # OUTLINE_ASPECT (die width over height); lanes, strips and macros by the hooks.
 export STARTING_UTILIZATION = 54
 export OUTLINE_ASPECT = 1.6
+# The outline of release 1.1 stays: it is sized from that release's cell
+# areas by strip at synthesis (um2), and the west strip is as released, since
+# its width lay on a rounding edge of those areas.
+export OUTLINE_CELL_AREAS = 1623.5 4257.7 1747.5 7.8
+export OUTLINE_WEST_WIDTH = 22.734
 # A lane's own cells fill a 17 um channel to about two thirds. The north
 # strip is the least that the north pins need; the outline gives it the rest
 # of the height over the macro stack.

@@ -108,6 +108,13 @@ dict for {inst cell} $cells {
   }
   dict set area $strip [expr {[dict get $area $strip] + $cell_size}]
 }
+# A released outline stays as it is: OUTLINE_CELL_AREAS gives the cell
+# areas by strip (west, lanes, east, north) that sized it.
+if {[info exists ::env(OUTLINE_CELL_AREAS)] && $::env(OUTLINE_CELL_AREAS) ne ""} {
+  puts [format "OUTLINE: synthesis gives cells by strip west %.1f lanes %.1f east %.1f north %.1f" \
+    [dict get $area west] [dict get $area lanes] [dict get $area east] [dict get $area north]]
+  set area [dict create {*}[concat {*}[lmap strip {west lanes east north} value $::env(OUTLINE_CELL_AREAS) {list $strip $value}]]]
+}
 set cell_area [tcl::mathop::+ {*}[dict values $area]]
 
 # MACRO SIZES
@@ -174,6 +181,9 @@ set west_share [expr {[dict get $area west] / max(1e-9, [dict get $area west] + 
 set west_width [expr {$strip_free * $west_share / $core_height}]
 set west_width [expr {min(max($west_width, $west_least), $strips - $east_least)}]
 set west_width [expr {round($west_width / $site_width) * $site_width}]
+if {[info exists ::env(OUTLINE_WEST_WIDTH)] && $::env(OUTLINE_WEST_WIDTH) ne ""} {
+  set west_width $::env(OUTLINE_WEST_WIDTH)
+}
 set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
 set east_width [expr {$core_width - $west_width - $lanes * $lane_width}]
 

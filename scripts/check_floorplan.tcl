@@ -79,7 +79,13 @@ set target [setting STARTING_UTILIZATION]
 set aspect [expr {$die_width / $die_height}]
 puts [format "  die %.3f x %.3f um, width over height %.3f" $die_width $die_height $aspect]
 puts [format "  standard cells %.1f um2 over %.1f um2 outside macros: %.1f%%" $cell_area $free_area $utilization]
-if {$::env(CHECK_STAGE) eq "floorplan"} {
+if {$::env(CHECK_STAGE) eq "floorplan" && [dict exists $settings OUTLINE_CELL_AREAS]} {
+  # A kept outline is sized for the cells of the release that set it.
+  set sizing [tcl::mathop::+ {*}[setting OUTLINE_CELL_AREAS]]
+  set sized [expr {100.0 * $sizing / $free_area}]
+  puts [format "  the outline is sized for %.1f um2 of cells: %.1f%%" $sizing $sized]
+  check [expr {abs($sized - $target) <= 1.0}] "utilization of the outline's sizing cells within 1 point of $target%"
+} elseif {$::env(CHECK_STAGE) eq "floorplan"} {
   check [expr {abs($utilization - $target) <= 1.0}] "utilization at the floorplan within 1 point of $target%"
 } else {
   check [expr {$utilization >= $target - 1.0 && $utilization <= $target + 12.0}] \
