@@ -130,7 +130,9 @@ module result_egress #(
     // out m_result_ready, so the gate adds no path from the port; an entry
     // written while the result goes to the head instead is not in the body.
     for (genvar entry = 0; entry < BODY_DEPTH; entry++) begin : gen_body
-      logic entry_clk;
+      logic          entry_clk;
+      logic [2:0]    body_slot_q;
+      logic [RW-1:0] body_data_q;
 
       clock_gate u_entry_gate (
         .clk         (clk),
@@ -140,9 +142,12 @@ module result_egress #(
       );
 
       always_ff @(posedge entry_clk) begin
-        body_slot[entry] <= middle_slot;
-        body_data[entry] <= middle_data;
+        body_slot_q <= middle_slot;
+        body_data_q <= middle_data;
       end
+
+      assign body_slot[entry] = body_slot_q;
+      assign body_data[entry] = body_data_q;
     end
 
     assign m_result_valid[i] = head_valid;
