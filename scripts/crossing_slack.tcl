@@ -29,7 +29,7 @@ set groups [list \
   "dispatcher to lane $last" [registers {u_dispatcher\.}] [data_pins "gen_lane\\\[$last\\\]\\."] \
   "lane 0 to its mid-die result register" [registers {gen_lane\[0\]\.}] [data_pins {u_result_egress\.gen_lane\[0\]\.middle_}] \
   "mid-die register to lane 0's FIFO" [registers {u_result_egress\.gen_lane\[0\]\.middle_}] \
-    [data_pins {u_result_egress\.gen_lane\[0\]\.(head|body)_}] \
+    [data_pins {u_result_egress\.gen_lane\[0\]\.(head_|body_|gen_body)}] \
   "m_result_ready into the FIFOs" [get_ports m_result_ready*] any \
   "FIFOs to the result ports" any [get_ports {m_result_valid* m_result_data*}] \
   "credit return to lane 0" [registers {u_result_egress\.}] [data_pins {gen_lane\[0\]\.}] \
