@@ -40,8 +40,10 @@ report_slack before
 set before [net_pins $block]
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 source [file join [file dirname [info script]] port_buffers.tcl]
+hold_spare_flops 1
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+hold_spare_flops 0
 puts "HOLD: [hold_ports 1] port buffers and their nets held"
 unset_dont_use $::env(ECO_HOLD_CELLS)
 if {[info exists ::env(ECO_HOLD_REPAIR)] && $::env(ECO_HOLD_REPAIR) ne ""} {

@@ -19,3 +19,16 @@ proc hold_ports {held} {
   }
   return $count
 }
+
+# Spare flops, which setup repair leaves as they are: the tree builder needs
+# them free, and repair had sized four of them up, out of their group's mix.
+proc hold_spare_flops {held} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_sdff_* [$inst getName]]} {
+      $inst setDoNotTouch $held
+      incr count
+    }
+  }
+  return $count
+}

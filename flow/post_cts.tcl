@@ -93,8 +93,10 @@ estimate_parasitics -placement
 # REPAIR
 # Setup first, then hold with the kit's delay cells freed and the port
 # buffers held.
-repair_timing_helper -setup
 source [file join [file dirname [info script]] port_buffers.tcl]
+puts "HOLD: [hold_spare_flops 1] spare flops held"
+repair_timing_helper -setup
+hold_spare_flops 0
 puts "HOLD: [hold_ports 1] port buffers and their nets held"
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -12,7 +12,9 @@ set_global_routing_layer_adjustment M7 0.15
 
 # HOLD REPAIR
 # As behind the tree, with the kit's delay cells freed and the port buffers
-# and nets held; the hook behind global routing undoes both.
+# and nets held, and the spare flops held too, since this repair also sizes
+# for setup; the hook behind global routing undoes all three.
 source [file join [file dirname [info script]] port_buffers.tcl]
 puts "HOLD: [hold_ports 1] port buffers and their nets held"
+puts "HOLD: [hold_spare_flops 1] spare flops held"
 unset_dont_use $::env(HOLD_CELLS)

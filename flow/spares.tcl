@@ -96,6 +96,81 @@ for {set group 0} {$group < $groups} {incr group} {
   set distance $new_distance
 }
 
+# REACH
+# The group nearest the register that is farthest from every group moves to
+# the free place nearest that register, as long as the worst distance from a
+# register to a group's centre falls. Spread alone left a register 19.6 um
+# from its nearest group.
+set centre_dx [expr {$spare_width / 2}]
+set centre_dy $row_height
+set registers {}
+foreach inst [$spare_block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+proc spare_reach {registers chosen dx dy} {
+  set worst -1
+  foreach register $registers {
+    lassign $register x y
+    set nearest 1e18
+    set index 0
+    foreach place $chosen {
+      lassign $place gx gy
+      set d [expr {double($x - $gx - $dx) ** 2 + double($y - $gy - $dy) ** 2}]
+      if {$d < $nearest} {
+        set nearest $d
+        set group $index
+      }
+      incr index
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set found [list $register $group]
+    }
+  }
+  return [list $worst {*}$found]
+}
+lassign [spare_reach $registers $chosen $centre_dx $centre_dy] worst register group
+set start [expr {sqrt($worst) / $spare_dbu}]
+for {set move 0} {$move < 40} {incr move} {
+  lassign $register rx ry
+  set best 1e18
+  foreach place $candidates {
+    lassign $place x y
+    set d [expr {double($x + $centre_dx - $rx) ** 2 + double($y + $centre_dy - $ry) ** 2}]
+    if {$d < $best && [lsearch -exact $chosen $place] < 0} {
+      set best $d
+      set nearest_place $place
+    }
+  }
+  # The four groups nearest the register are tried in turn.
+  set ranked {}
+  set index 0
+  foreach place $chosen {
+    lassign $place gx gy
+    lappend ranked [list [expr {double($rx - $gx - $centre_dx) ** 2 + double($ry - $gy - $centre_dy) ** 2}] $index]
+    incr index
+  }
+  set improved 0
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 3] {
+    set trial [lreplace $chosen [lindex $entry 1] [lindex $entry 1] $nearest_place]
+    lassign [spare_reach $registers $trial $centre_dx $centre_dy] trial_worst trial_register trial_group
+    if {$trial_worst < $worst} {
+      set chosen $trial
+      lassign [list $trial_worst $trial_register $trial_group] worst register group
+      set improved 1
+      break
+    }
+  }
+  if {!$improved} {
+    break
+  }
+}
+puts [format "SPARES: worst register to group centre %.1f um by spread, %.1f um after %d moves" $start \
+  [expr {sqrt($worst) / $spare_dbu}] $move]
+
 # GROUPS
 # Gate inputs and flop D pins hang on the group's TIELO, so no input floats.
 # Gates and ties are dont_touch, so that no repair sizes, buffers or removes
