@@ -561,7 +561,7 @@ $(GATE_CELLS): scripts/gate_models.sh
 	scripts/gate_models.sh $(DFT_DIR)/cells
 
 gate-inputs: $(GATE_CELLS)
-	@for file in $(GATE_NETLIST) $(SCAN_CHAINS); do \
+	@for file in $(GATE_NETLIST) $(GATE_FILES); do \
 	  test -f $$file || { echo "gate-inputs: $$file is missing, so the final layout must be built first"; exit 1; }; done
 
 # GATE_TEST RUN,TESTBENCH,TOP,PREFIX,PLUSARGS: one testbench on the netlist,
@@ -576,6 +576,7 @@ define GATE_TEST
 	  test $$status = 0 && grep -q -E "^$(4)( .*)? PASS(: |$$)" $(GATE_RUN)/$(1)/sim.log
 endef
 
+scan-sim: GATE_FILES = $(SCAN_CHAINS)
 scan-sim: gate-inputs
 	$(call GATE_TEST,scan,tests/scan_shift_tb.sv,scan_shift_tb,SCAN,+chains=$(SCAN_CHAINS))
 

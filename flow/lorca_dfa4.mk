@@ -7,7 +7,3 @@ export OUTLINE_CELL_AREAS = 1718.5 5658.0 2213.6 7.8
 export OUTLINE_WEST_WIDTH = 11.070
 # Release 1.1 met func setup at SS with +33.6 ps at four lanes.
 export SETUP_SLACK_MARGIN = 40
-# At a quarter kept back, two edges in the south strip at the middle of the
-# die went over by one track each though tracks were free; a fifth is still
-# a reserve for detailed routing.
-export LOWER_LAYER_ADJUSTMENT = 0.20

@@ -3,8 +3,11 @@
 # floorplan settings.
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
-# The share of M2 to M4 that global routing keeps back
-export LOWER_LAYER_ADJUSTMENT = 0.25
+# The share of M2 to M4 that global routing keeps back. At a quarter, two
+# edges (at the south die edge at three lanes, in the south strip at four)
+# went over by one track each though tracks were free; a fifth is still a
+# reserve for detailed routing.
+export LOWER_LAYER_ADJUSTMENT = 0.20
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
