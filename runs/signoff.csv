@@ -14,19 +14,19 @@ lorca_dfa,bench_waiting_stream_passed,9
 lorca_dfa,bench_window_from_ns,54367.5
 lorca_dfa,bench_window_to_ns,56065.5
 lorca_dfa,bytes_per_lane_cycle,1
-lorca_dfa,cell_area_um2,9153.38
+lorca_dfa,cell_area_um2,8199.06
 lorca_dfa,core_area_um2,27139.8
 lorca_dfa,die_area_um2,28623
-lorca_dfa,excepted_endpoints,732
+lorca_dfa,excepted_endpoints,388
 lorca_dfa,exceptions,8
-lorca_dfa,hold_slack_ns,0.015936
+lorca_dfa,hold_slack_ns,0.013139
 lorca_dfa,max_delays_ns,1
 lorca_dfa,period_ns,1
-lorca_dfa,power_mw,82.2243
-lorca_dfa,setup_slack_ns,0.017119
-lorca_dfa,synth_cells,45112
-lorca_dfa,timed_endpoints,94239
-lorca_dfa,wire_length_um,471130
+lorca_dfa,power_mw,80.6205
+lorca_dfa,setup_slack_ns,0.084736
+lorca_dfa,synth_cells,42806
+lorca_dfa,timed_endpoints,94375
+lorca_dfa,wire_length_um,494299
 lorca_dfa4,bench_accept_all_bytes_per_cycle,1
 lorca_dfa4,bench_accept_all_reports_per_cycle,1
 lorca_dfa4,bench_burst_bytes_per_cycle,0.1667
@@ -42,16 +42,16 @@ lorca_dfa4,bench_waiting_stream_passed,9
 lorca_dfa4,bench_window_from_ns,54375.5
 lorca_dfa4,bench_window_to_ns,56061.5
 lorca_dfa4,bytes_per_lane_cycle,1
-lorca_dfa4,cell_area_um2,11461.6
+lorca_dfa4,cell_area_um2,10232.9
 lorca_dfa4,core_area_um2,34628.1
 lorca_dfa4,die_area_um2,36301.2
-lorca_dfa4,excepted_endpoints,700
+lorca_dfa4,excepted_endpoints,396
 lorca_dfa4,exceptions,8
-lorca_dfa4,hold_slack_ns,0.017936
+lorca_dfa4,hold_slack_ns,0.013548
 lorca_dfa4,max_delays_ns,1
 lorca_dfa4,period_ns,1
-lorca_dfa4,power_mw,105.361
-lorca_dfa4,setup_slack_ns,0.022047
-lorca_dfa4,synth_cells,55552
-lorca_dfa4,timed_endpoints,118903
-lorca_dfa4,wire_length_um,568703
+lorca_dfa4,power_mw,103.175
+lorca_dfa4,setup_slack_ns,0.060396
+lorca_dfa4,synth_cells,53554
+lorca_dfa4,timed_endpoints,119070
+lorca_dfa4,wire_length_um,606170
