@@ -399,6 +399,31 @@ or claim was wrong), risk (a case that the section left unjudged) and note.
      - Own timing of the base and of the change with extracted wires, func
        at SS: +48.7 ps in both (``runs/release-1.2.rst``)
 
+   * - F18
+     - Found by the hold report of the release 1.2 base layouts, not by the
+       review: the flow SDC gave the test clock mux's generated clocks no
+       uncertainty, the port budgets' reference register was chosen before
+       any wires, and the chains, stitched before the tree, joined two
+       clock leaves on 40% of the hops; the 25 ps margin that covered this
+       put 11,812 hold cells (913.6 um2) into the three-lane base.
+     - error
+     - The plan's Hold section: uncertainty after the generated clocks,
+       wires before the constraints, chains ordered by clock leaf behind
+       the tree, the kit's delay cells for hold repair, port nets held
+       during hold repair, and a 14 ps margin.
+     - ``make hold-report`` (``runs/hold-release-1.2.rst``); the sign-off of
+       release 1.3, hold at FF at least 10 ps in every mode
+       (``runs/release-1.3.rst``)
+   * - F19
+     - Found by the power breakdown, not by the review: the result FIFOs'
+       body registers took their clock every cycle though an entry is
+       written once in eleven, 1,185 flops at 1.21 uW each at three lanes.
+     - note
+     - Each body entry has a clock gate whose enable leaves out
+       ``m_result_ready``, so the gate adds no path from the port.
+     - ``make power-breakdown`` on the sign-off of release 1.3; the bench,
+       coverage and mutants on the RTL
+
 Changes after review
 --------------------
 
@@ -439,3 +464,7 @@ Changes after review
      - F16: an APB interconnect that drops PSLVERR leaves software no sign
        of a rejected rule command; the base carries spares for this and
        later fixes.
+   * - Release 1.3: both levels laid out again from the revision-1 RTL, with
+       the spares, the hold fixes of F18 and the result FIFO's entry gates.
+     - F18 and F19: hold at FF of at least 10 ps in every mode, with cell
+       area, setup at SS and power better than release 1.1's.

@@ -409,44 +409,45 @@ The trial compares the model with the sign-off of the same final DEF, so
 ``make handoff`` needs ``make signoff`` first and fails when the sign-off
 judged another layout.
 
-Release 1.2: register map revision 1 and spare cells
-----------------------------------------------------
+Release 1.3: both levels laid out again
+---------------------------------------
 
-Release 1.2 of both levels is a metal-only revision of a base layout that
-carries spare cells. The views keep their names and come from ``make
-handoff`` as before.
+Release 1.3 of both levels is laid out from the revision-1 RTL, with the
+spare cells, rather than changed in metal as release 1.2 was. The register
+map is revision 1 as in release 1.2: ``ID`` reads ``0x1DFA0113`` at three
+lanes and ``0x1DFA0114`` at four, and ``STATUS`` bit 6 ``RULE_REJECTED`` is
+set by a rejected ``RULE_CMD`` write and cleared by the next accepted one.
+The views keep their names and come from ``make handoff`` as before.
 
 What changes for the parent
 
-- ``ID`` reads ``0x1DFA0113`` at three lanes and ``0x1DFA0114`` at four:
-  bits 7:4 are the register map's revision, 1. Software can tell revision 0
-  (release 1.1 and earlier, ``0x1DFA0103`` and ``0x1DFA0104``) by these bits.
-- ``STATUS`` bit 6 ``RULE_REJECTED`` is set by a rejected ``RULE_CMD`` write
-  and cleared by the next accepted one (the interface notes, Registers). An
-  interconnect that drops PSLVERR can read it after each rule command.
 - The abstract's outline and pins equal release 1.1's: ``make handoff``
   compares the lines from ``MACRO`` up to ``OBS`` with the copy of release
   1.1's under ``runs/`` and stops on any difference. The blockages, the
-  netlist, the timing models, the parasitics and the scan description are
-  new, since the base was laid out again with the spares.
-- The scan chains hold the spare flops too (12 chains of 1,064 or 1,065
-  flops at three lanes, 1,343 at four), so the parent's pattern set must be
-  generated again from ``lorca_dfa_scan.txt``.
+  netlist, the timing models, the parasitics, the GDS and the scan
+  description are new.
+- The scan chains are ordered by clock leaf behind the tree, so each chain
+  holds the same number of flops as before (spare flops included) in
+  another order. The parent's pattern set must be generated again from
+  ``lorca_dfa_scan.txt``.
+- Hold inside the block is at least 10 ps at FF in every mode, which leaves
+  the 4 to 6 ps that flat timing at a parent reads worse. The parent should
+  still keep a hold margin of its own at the block's pins.
 
 Spare cells for a later fix
 
 - ``lorca_dfa_spares.txt`` lists every spare with its cell, its centre and
-  whether it is free. A group of 25 (two scan flops, gates, buffers and
-  ties) stands on average 8 um from a register; the plan's Spare cells
-  section gives the mix and pattern.
+  whether it is free; all are free in release 1.3. A group of 25 (two scan
+  flops, gates, buffers and ties) stands on average 8 um from a register;
+  the plan's Spare cells section gives the mix and pattern.
 - Free spares have their inputs on their group's TIELO and their outputs
   open. A spare flop is clocked by ``clk``, in a scan chain, with D tied.
 - A later fix is written as a patch in kit cells with the base pins it
-  reads or drives (``eco/``), mapped by ``make eco-mapping``, and made by
-  ``make final``, which reroutes only the touched nets. The sign-off's frozen
-  check then shows the cells, places, clock tree, pins and the M8/M9 grid
-  unchanged. The block's pins, outline and supply stay as they are, so the
-  parent needs only the new netlist, models, parasitics and GDS.
+  reads or drives, mapped onto spares and routed on signal layers alone,
+  with release 1.3's commit as the base (``eco/README.rst``). Its
+  sign-off's frozen check shows the cells, places, clock tree, pins and the
+  M8/M9 grid unchanged, so the parent needs only the new netlist, models,
+  parasitics and GDS.
 
 Four-lane level
 ---------------

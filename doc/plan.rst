@@ -596,7 +596,8 @@ Scan
 ----
 
 Every flop is a scan flop. There are 12 chains, each within 5% of the longest,
-stitched by placement after the first global placement. No chain ends on a
+stitched by placement after the first global placement and ordered again by
+clock leaf behind the clock tree (see Hold). No chain ends on a
 synchronizer's first stage, and none on an APB register, whose value would
 reach ``scan_out`` across from ``pclk`` in functional mode. In ``scan_mode``:
 
@@ -808,9 +809,10 @@ Mix
   NOR3x1, and a TIELO and a TIEHI cell. Gates and ties are RVT, the Vt of
   taps and fill. A group is 10.3 um of row and 2.78 um2.
 - The number of groups is 1.5% of the cell area at global placement over the
-  group's area: 43 groups (1,075 cells, 119.7 um2) at three lanes and 55
-  groups (1,375 cells, 153.2 um2) at four. Repair and the tree add cells
-  later, so the share of the final cell area is lower (1.31% at three lanes).
+  group's area: 43 groups (1,075 cells, 119.7 um2) at three lanes and 53
+  groups (1,325 cells, 147.6 um2) at four in release 1.3 (55 in release 1.2,
+  whose cell area was larger). Repair and the tree add cells later, so the
+  share of the final cell area is lower (1.46% at three lanes).
 
 Pattern
 
@@ -819,10 +821,14 @@ Pattern
   farthest from the groups already placed. This spreads them evenly over
   every standard-cell region (the side strips, the lane channels, the north
   strip and, at four lanes, the south strip under the lanes), however
-  narrow. Detailed placement then legalizes them with the rest.
-- The distance from a register to the centre of its nearest group is 8.1 um
-  on average and 19.5 um at most at three lanes, and 8.4 um and 37.4 um at
-  four (``make spares`` on the final layout).
+  narrow. Then the group nearest the register farthest from every group
+  moves to the free place nearest that register, one group at a time, while
+  the worst distance falls. Detailed placement then legalizes them with the
+  rest.
+- The distance from a register to the centre of its nearest group is 8.4 um
+  on average and 20.5 um at most at three lanes, and 8.6 um and 37.5 um at
+  four, in release 1.3 (``make spares`` on the final layout). Release 1.2's
+  bases had 19.5 and 37.4 um at most.
 
 Ties, clocks and scan
 
@@ -839,46 +845,86 @@ Survival
 
 - Gates, ties and tie nets are ``dont_touch``, so repair neither sizes,
   buffers nor removes them, although their outputs are open. The flops stay
-  free, since the tree builder stops on a ``dont_touch`` sink; they are in
-  the chains, so no step finds them dead.
+  free for the tree builder, which stops on a ``dont_touch`` sink, and are
+  held during every setup repair behind it, which would otherwise size them
+  up; they are in the chains, so no step finds them dead.
 - ``make spares`` counts the groups in a layout, checks that each holds the
   whole mix, that every free spare is still tied and open, and that the
   number in use is what the layout's patch takes. It is seen to fail on a
   copy of the placed layout where one spare flop has another size.
 
-Hold margin
+Hold
+----
 
 Flat timing at a parent reads hold inside a block 4 to 6 ps worse than the
 block alone, so every mode of both levels keeps at least 10 ps of hold slack
-at FF. Release 1.1 left +5.4 ps in shift at four lanes and +7.7 ps at three,
-on paths into the APB domain across the test clock mux. The flow's hold
-margin rises from 15 to 25 ps for the base layouts.
+at FF, and at least 0 at SS and TT.
+
+Release 1.1 left +7.7 ps (+5.4 ps at four lanes) in shift mode, and release
+1.2 raised the flow's hold margin from 15 to 25 ps to reach +15.9 ps, at the
+cost of four times the hold cells. The hold report of the release 1.2 base
+layouts (``runs/hold-release-1.2.rst``) found these causes:
+
+- The flow SDC set the clock uncertainty before the test clock mux's two
+  generated clocks existed, so repair saw the APB domain 10 ps better than
+  sign-off. Those registers were the worst hold end of every mode. The
+  uncertainty is now set after them.
+- Port budgets count from the register nearest the mean clock arrival,
+  chosen when the SDC is read. The flow read its SDC before any wires, which
+  put port paths 7 ps off. Every session now reads or estimates the wires
+  first, as sign-off does.
+- A scan hop between two flops on one clock leaf has about 20 ps of hold
+  slack at FF without a cell; a hop between leaves adds their skew. The
+  chains were stitched by place before the tree, so 40% of hops joined two
+  leaves. Each chain is now ordered again behind the tree: it keeps its
+  flops and both ends, and runs through one leaf's flops after another, in
+  the order of their mean place in the stitched chain. In the release 1.3
+  layouts the hops between leaves fall from 5,797 to 997 at three lanes and
+  from 6,661 to 1,046 at four; the price is longer scan wires.
+- The 25 ps margin padded every hop; the remaining gap is the flow's
+  extraction, which reads hold up to 3 ps better than sign-off's at the
+  99th percentile. The margin is 14 ps: the 10 ps bar, the 3 ps, and 1 ps in
+  hand.
+
+The repair itself:
+
+- Hold is repaired behind the tree on estimated wires, again at global
+  route, and last on extracted wires after detailed routing, where only the
+  ends under the margin get cells.
+- Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which give
+  up to twice a buffer's delay for its area; the platform bars them, and
+  setup repair never gets them.
+- During hold repair the buffers on port nets and the port nets themselves
+  are held. A delay cell on a port's buffer slows every path of the port: it
+  took 100 ps at SS from an egress path. Held so, the padding goes on the
+  branch to the register that needs it.
+
+Setup keeps the same margin against sign-off. The repair aims at 60 ps at
+three lanes, release 1.1's +55.6 ps and the 5 ps that sign-off reads below
+the flow, and at 40 ps at four lanes, against +33.6 ps.
 
 Metal-only change
 -----------------
 
-Release 1.2 is the base layout of each level, built from release 1.1's RTL
-with the spare cells, with revision 1 of the register map made in metal and
-via layers alone.
+Release 1.2 made revision 1 of the register map (``STATUS.RULE_REJECTED``
+and the new ``ID``) in the spare cells of a base layout, on M1 to M7 and V1
+to V6 alone, with 21 kit cells. Release 1.3 lays both levels out again from
+the revision-1 RTL, spare cells included, so that change now stands in the
+RTL and the base layers. Release 1.2 stays buildable at its own commit.
 
-- The patch is a netlist of 21 kit cells (20 gates and one flop) that reads
-  registers of the bridge by their pins: the inverted outputs of
-  ``access_addr``, ``access_valid`` and ``access_write``, the next value of
-  ``ack_error`` (on a ``RULE_CMD`` write, the rejection) and of
-  ``core_reset_flag`` (the core reset), and drives the D pins of
-  ``ack_rdata`` bits 4 and 6 through an OR with the old next value. It
-  needs no net of the base's logic, whose names synthesis chooses freely.
-- The ECO stage maps each patch cell onto a free spare of its cell by a
-  committed mapping, reconnects the spares, and routes only the nets whose
-  pins changed again. The access's error comes late in the cycle, so the
-  new register and the gates that take the error stand beside
-  ``ack_error``; the ORs stand beside their response registers, and a spare
-  buffer beside ``access_addr[3]`` takes that bit's four new loads off the
-  read paths.
-- The sign-off's frozen check compares the layout with the base's final DEF
-  and keeps the ports, pins and their order, the outline, every cell and
-  its place, fill included, and the clock tree. Only M1 to M7 and V1 to V6
-  may change; M8, M9 and the base layers do not.
+The stage stays for the next change, with its base named by
+``BASE_COMMIT`` (this checkout's own layout when left empty):
+
+- The patch is a netlist of kit cells that reads registers of the base by
+  their pins and drives their D pins, since synthesis names the base's other
+  nets freely. ``make eco-mapping`` maps each patch cell onto a free spare of
+  its cell on the base's final database, and the mapping is committed.
+- ``make metal-eco`` reconnects the spares, and destroys and routes again
+  only the nets whose pins changed.
+- The change's sign-off configuration compares the layout with the base's
+  final DEF in a frozen section, which keeps the ports, pins and their order,
+  the outline, every cell and its place, fill included, the clock tree, and
+  M8, M9, V7 and V8.
 
 Sizing
 ------

@@ -531,3 +531,50 @@ the core in um2. A record of each run stands beside this table.
      - n/a
      - n/a
      - ``release-1.2.rst``
+   * - hold report of the release 1.2 bases and of release 1.1
+     - ``0ce9149``, ``6b7d136``
+     - 3 and 4
+     - ``make hold-report`` on the final layouts; timing views of one layout
+     - n/a
+     - n/a
+     - +15.9 (1.2, sign-off)
+     - n/a
+     - n/a
+     - 9,153; 11,462 (1.2)
+     - ``hold-release-1.2.rst``
+   * - release 1.3 steps: uncertainty, margin, delay cells, held ports,
+       chains by leaf, setup margins, 65 ps leaves, FIFO entry gates
+     - working tree from ``5d4f61e``
+     - 3 and 4
+     - tree step to final; sign-off timing and power on two of them
+     - -1.1 to +83.6
+     - 0
+     - +12.6 to +14.2
+     - 0
+     - 0
+     - 8,379 to 8,532; 10,494 to 10,506
+     - ``release-1.3.rst``
+   * - release 1.3, ``make signoff`` and ``make lorca_dfa4-signoff`` with
+       ``--record``, working tree
+     - ``cba3f65``
+     - 3 and 4
+     - GDS; SIGNOFF PASS, 28 passed each; own checks pass
+     - +84.7; +60.4
+     - 0; 0
+     - +13.1; +13.5
+     - 0
+     - 0
+     - 8,199; 10,233
+     - ``release-1.3.rst``
+   * - release 1.3, CI (.ci/run)
+     - ``633d500``
+     - 3 and 4
+     - placement, proof of the placed netlist, register map test, early and
+       fault checks; passed in 680 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release-1.3.rst``

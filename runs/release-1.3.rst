@@ -1,0 +1,173 @@
+Release 1.3: both levels laid out again
+=======================================
+
+Release 1.3 lays both levels out from the revision-1 RTL with the spare
+cells, keeping release 1.1's outline and pins, and repairs hold at the causes
+that the hold report of the release 1.2 bases found
+(``runs/hold-release-1.2.rst``). The metal-only stage stays for a later
+change (``eco/README.rst``).
+
+Changes
+-------
+
+=============================================  ==============================================
+Cause                                          Change in the flow
+=============================================  ==============================================
+APB domain repaired 10 ps better than          clock uncertainty set after the test clock
+sign-off                                       mux's generated clocks (``flow.sdc``)
+Port budgets' reference register chosen        wires estimated or extracted before the
+before any wires (7 ps on port paths)          constraints in every session
+Scan hops between two clock leaves (40%)       chains ordered by clock leaf behind the tree
+                                               (``flow/scan_order.tcl``)
+25 ps margin over every end                    14 ps: the 10 ps bar, 3 ps of extraction, 1 ps
+Buffers as hold cells                          the kit's delay cells HB1xp67 to HB4xp67, for
+                                               hold repair alone
+Delay cells on port buffers, paid by every     port nets and their buffers held during hold
+path of the port                               repair
+Setup at SS below release 1.1's                setup margins of 60 ps (three lanes) and 40 ps
+                                               (four lanes) in every repair
+Result FIFO bodies clocked every cycle         a clock gate on each body entry (RTL)
+Clock network                                  leaves aimed at 65 ps at SS, against 50 ps
+=============================================  ==============================================
+
+The outline is sized from release 1.1's cell areas by strip, with the west
+strip as released, because the gated FIFO shrank synthesis; the spare groups
+move, after their spread, toward the register farthest from any group; and
+the spare flops are held during setup repair, which had sized four of them
+out of their group's mix. Global routing keeps a fifth of M2 to M4 back
+instead of a quarter, since a quarter left two edges one track over at each
+level.
+
+Steps
+-----
+
+Each step was judged behind the tree and at global route on both levels and
+taken to the ECO stage when those looked right. Figures are the flow's own
+(both corners, extracted wires at the ECO stage) unless marked sign-off,
+which was ``signoff run --only slack,power`` on the step's final layout.
+
+- Uncertainty, 14 ps margin, delay cells: hold cells behind the tree fell
+  from 10,902 to 2,297 at three lanes and from 13,209 to 3,062 at four.
+  Setup behind the tree was -1.1 ps at three lanes, because hold repair had
+  made the port buffer of ``m_result_ready[1]`` an HB3xp67, 107 ps at SS on
+  every path of the port.
+- Port buffers held, wires before the constraints: three lanes +72.9 ps
+  setup and +14.1 ps hold at the ECO stage; sign-off +68.8 ps and +13.0 ps,
+  8,531.7 um2, 3,303 hold cells (221.2 um2). At four lanes the repair put
+  two hold cells on the net of ``s_axis_tkeep[7]`` ahead of its held buffer,
+  and setup stopped at +28.4 ps.
+- Port nets held too: four lanes +30.5 ps at the ECO stage.
+- Chains by clock leaf: hops between leaves fell from 5,160 to 1,104 at three
+  lanes and from 5,936 to 1,022 at four, and the four-lane tree step's hold
+  cells from 3,062 to 988. Three lanes 1,323 hold cells (93.3 um2),
+  8,379.0 um2, +59.9 ps; four lanes 10,493.6 um2, +40.2 ps.
+- Setup margins, delay cells and held ports at global route: sign-off three
+  lanes +63.6 ps, +12.6 ps hold, 82.33 mW, 8,459.3 um2; four lanes +46.4 ps,
+  +13.5 ps, 105.66 mW, 10,506.2 um2. Power missed release 1.1's by 0.41 and
+  0.75 mW; the clock network was 4.13 mW against 3.88 mW in release 1.1.
+- Spare flops off the clock (four lanes, tree step only): the clock
+  network's estimate (TT, placement wires, default activity) rose from 7.20
+  to 7.44 mW, so the spares were not what made the tree larger; dropped.
+- 65 ps leaves: the estimate fell from 5.66 to 5.37 mW at three lanes and
+  from 7.20 to 6.62 mW at four.
+- FIFO entry gates: the power breakdown by register group had the lane
+  FIFOs' 1,185 registers at three lanes taking the clock every cycle
+  (1.21 uW each, 1.44 mW), most of them body entries written once in eleven.
+  The first version wrote the body as an array from each entry's gated
+  clock, which the sign-off's RTL reader took as a memory it could not map
+  (``$mem_v2``); each entry now has registers of its own. The bench,
+  coverage and mutants pass on it.
+- The first full run of the gated RTL moved the die by 1 um (smaller
+  synthesis); the outline is now sized from release 1.1's areas. A later
+  run failed the spare check (four spare flops sized up by setup repair) and
+  one the route gate (two edges one track over); both are fixed as above.
+
+Results
+-------
+
+``make signoff SIGNOFF_RECORD=--record`` and ``make lorca_dfa4-signoff
+SIGNOFF_RECORD=--record`` at ``cba3f65``'s content: SIGNOFF PASS, 28 passed
+each (frozen, antenna, rebuilt, levels, faults and record not applicable).
+Slack in ps:
+
+===========  ===========================  ===========================
+Mode, check  Three lanes, SS / TT / FF    Four lanes, SS / TT / FF
+===========  ===========================  ===========================
+func setup   +84.7 / +192.8 / +241.4      +60.4 / +189.1 / +248.1
+func hold    +32.9 / +23.0 / +13.1        +31.9 / +21.3 / +13.5
+bist setup   +84.7 / +202.3 / +253.3      +60.4 / +189.1 / +248.1
+bist hold    +32.9 / +23.0 / +13.1        +31.9 / +21.3 / +13.5
+shift setup  +1602.7 / +1877.4 / +2028.5  +1589.3 / +1850.4 / +1991.4
+shift hold   +32.9 / +23.0 / +13.1        +31.9 / +21.3 / +13.5
+===========  ===========================  ===========================
+
+Against the earlier releases (1.3 / 1.2 / 1.1):
+
+=========================  ===============================  ===============================
+Figure                     Three lanes                      Four lanes
+=========================  ===============================  ===============================
+Cell area (um2)            8,199.1 / 9,153.4 / 8,436.9      10,232.9 / 11,461.6 / 10,467.9
+Target                     at most 8,810                    at most 10,940
+Placed cells               50,039 / 61,493 / 51,844         62,143 / 77,408 / 65,305
+Hold cells                 1,119 / 11,812 / 3,018           1,139 / 14,203 / 3,401
+Hold cell area (um2)       77.9 / 913.6 / 243.5             78.9 / 1,094.8 / 269.5
+func setup at SS (ps)      +84.7 / +17.1 / +55.6            +60.4 / +22.8 / +33.6
+Hold at FF, worst mode     +13.1 / +15.9 / +7.7             +13.5 / +17.7 / +5.4
+Power (mW)                 80.62 / 82.22 / 81.92            103.18 / 105.36 / 104.91
+IR drop at the M9 pins     1.27% / 1.28% / 1.33%            2.10% / 1.51% / 1.66%
+SLVT share                 4.0% / 1.3% / 1.2%               5.4% / not read / not read
+Synthesis cells            42,806 / 45,112 / 43,594         53,554 / 55,861 / 55,552
+=========================  ===============================  ===============================
+
+Hold cells by class at three lanes, ``make hold-report`` on the final
+layout, against the release 1.2 base (cells, um2):
+
+================  ==============  =============
+Class             Release 1.3     Release 1.2
+================  ==============  =============
+clk to pclk       8 (0.5)         224 (20.2)
+Macro pins        348 (22.4)      1,296 (108.6)
+Input ports       287 (22.9)      417 (35.4)
+BIST              44 (3.2)        349 (27.6)
+Scan hops         348 (22.4)      9,494 (719.4)
+Func, same clock  84 (6.5)        32 (2.3)
+Total             1,119 (77.9)    11,812 (913.6)
+================  ==============  =============
+
+The hops on one clock leaf rose from 62.7% to 92.2%, and the hops between
+``clk`` and ``pclk`` registers from 98 to 9. The price is longer scan wires:
+the 99th percentile hop is 54.3 um (18.8 before) and the longest 135.2 um,
+and the wire length rose from 471,130 to 494,299 um.
+
+Power by group (``make power-breakdown``, mW):
+
+=======================  ===============  ===============
+Group                    Three lanes      Four lanes
+=======================  ===============  ===============
+Macros (views + arrays)  69.48            89.76
+Clock network            3.59 (32.3%)     4.28 (31.9%)
+Registers                7.28             8.79
+Combinational logic      0.16             0.21
+Hold cells               0.004            0.005
+Spares                   0.10             0.13
+Registers gated          52.6%            55.1%
+=======================  ===============  ===============
+
+The clock network's share is of the power outside the macros; it stays
+under a third at both levels.
+
+What stays open
+---------------
+
+- The worst register-to-group distance is 20.5 um at three lanes and
+  37.5 um at four, against release 1.2's 19.5 and 37.4 um. Spread alone (as
+  in release 1.2) gave 19.6 um at three lanes on an earlier layout (commit
+  796718a's RTL, on a die 1 um narrower), placement for reach alone 20.8 um at placement, and spread with moves
+  toward the farthest register 20.5 um at the end: registers move after the
+  groups are placed. At four lanes the same 1.5% share of a smaller cell
+  area gives 53 groups, two fewer.
+- The bump study was not run on these layouts; the four-lane drop at the M9
+  pins rose from 1.51% to 2.10%.
+- Hold is repaired three times (tree, global route, extracted wires), and
+  the last pass on extracted wires still adds cells at the ends that
+  routing moved.
