@@ -109,9 +109,9 @@ drop budget of each rail is shared: the block takes 2% and leaves 1% to the
 parent's grid and bumps.
 
 The sign-off's IR analysis holds every M9 pin at the supply, which is the
-block's own drop: 1.15% on VDD (8.1 mV, at a control register at the top of
-lane 2's channel) and 1.33% on VSS (9.3 mV, at a match-queue flop by the
-east edge), in the clean ``make signoff`` of commit ``1539661``.
+block's own drop: 1.24% on VDD (8.7 mV, at a clock leaf buffer in the west
+strip) and 1.27% on VSS (8.9 mV, at another clock leaf buffer), in the
+release run of release 1.3 (``runs/release-1.3.rst``).
 
 Fed instead from an array of 16 um bumps, each rail's bumps a pitch apart
 both ways and each bump contacting every strap of its rail beneath it
@@ -120,14 +120,14 @@ both ways and each bump contacting every strap of its rail beneath it
 ===========  ====================================  ====================================
 Bump pitch   VDD                                   VSS
 ===========  ====================================  ====================================
-50 um        2.59% (18.1 mV), match-list low       2.75% (19.2 mV), match-queue flop
-             macro                                 by the east edge
-35 um        1.45% (10.1 mV), control register     1.92% (13.4 mV), lane 1 class macro
+50 um        2.57% (18.0 mV), match-list low       2.32% (16.3 mV), match-list high
+             macro                                 macro
+35 um        1.46% (10.2 mV), clock leaf buffer    1.92% (13.4 mV), lane 1 class macro
 ===========  ====================================  ====================================
 
 The parent must therefore feed each rail from bumps at 35 um or closer (or
 from a grid that contacts every M9 strap at least as densely), so that the
-block stays within its 2% share. At 50 um the block alone takes 2.75% of the
+block stays within its 2% share. At 50 um the block alone takes 2.57% of the
 budget. These figures rest on the macros' assumed currents (3 mW for an
 active leaf macro, 1.5 mW for the others) and are estimates.
 

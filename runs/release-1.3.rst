@@ -119,25 +119,32 @@ SLVT share                 4.0% / 1.3% / 1.2%               5.4% / not read / no
 Synthesis cells            42,806 / 45,112 / 43,594         53,554 / 55,861 / 55,552
 =========================  ===============================  ===============================
 
-Hold cells by class at three lanes, ``make hold-report`` on the final
-layout, against the release 1.2 base (cells, um2):
+Hold cells by class, ``make hold-report`` on the final layouts of the
+release run, against the release 1.2 bases (cells, um2):
 
-================  ==============  =============
-Class             Release 1.3     Release 1.2
-================  ==============  =============
-clk to pclk       8 (0.5)         224 (20.2)
-Macro pins        348 (22.4)      1,296 (108.6)
-Input ports       287 (22.9)      417 (35.4)
-BIST              44 (3.2)        349 (27.6)
-Scan hops         348 (22.4)      9,494 (719.4)
-Func, same clock  84 (6.5)        32 (2.3)
-Total             1,119 (77.9)    11,812 (913.6)
-================  ==============  =============
+================  =============  ==============  =============  ================
+Class             1.3, 3 lanes   1.2, 3 lanes    1.3, 4 lanes   1.2, 4 lanes
+================  =============  ==============  =============  ================
+clk to pclk       8 (0.5)        224 (20.2)      18 (1.3)       171 (14.5)
+Macro pins        348 (22.4)     1,296 (108.6)   389 (25.6)     1,220 (98.6)
+Input ports       287 (22.9)     417 (35.4)      295 (23.4)     457 (38.5)
+BIST              44 (3.2)       349 (27.6)      24 (1.6)       397 (30.9)
+Scan hops         348 (22.4)     9,494 (719.4)   315 (20.6)     11,911 (908.8)
+Func, same clock  84 (6.5)       32 (2.3)        98 (6.4)       47 (3.4)
+Total             1,119 (77.9)   11,812 (913.6)  1,139 (78.9)   14,203 (1,094.8)
+================  =============  ==============  =============  ================
 
-The hops on one clock leaf rose from 62.7% to 92.2%, and the hops between
-``clk`` and ``pclk`` registers from 98 to 9. The price is longer scan wires:
-the 99th percentile hop is 54.3 um (18.8 before) and the longest 135.2 um,
-and the wire length rose from 471,130 to 494,299 um.
+That the macro pins and the scan hops both hold 348 cells at three lanes is
+a coincidence of the counts (22.42 and 22.38 um2). At four lanes the cells
+are 527 HB1xp67, 108 HB2xp67, 91 HB3xp67, 34 HB4xp67, 337 BUFx2 (one SLVT)
+and 41 BUFx4.
+
+At three lanes the hops on one clock leaf rose from 62.7% to 92.2%
+(four lanes: 64.5% to 93.5%), and the hops between ``clk`` and ``pclk``
+registers from 98 to 9 (four lanes: 89 to 13). The price is longer scan
+wires: the 99th percentile hop is 54.3 um (18.8 before) and the longest
+135.2 um at three lanes (four lanes: 51.5 um, 4.6 before, longest 162.8 um),
+and the three-lane wire length rose from 471,130 to 494,299 um.
 
 Power by group (``make power-breakdown``, mW):
 
@@ -156,6 +163,126 @@ Registers gated          52.6%            55.1%
 The clock network's share is of the power outside the macros; it stays
 under a third at both levels.
 
+Release run
+-----------
+
+Commit ``142789f`` adds to ``cba3f65`` only records, documents, the layout
+pictures and the open spare item in ``signoff/pending``. Both levels were
+built from it on one clean clone, with an empty HOME and an empty build
+folder, at 8 threads, started side by side; the sign-off runs take turns on
+a lock.
+
+- ``make signoff SIGNOFF_RECORD=--release``: synthesis to GDS, then SIGNOFF
+  PASS (29 passed, record 30 of 30 within 2%; frozen, antenna, rebuilt,
+  levels and faults not applicable), then the project's own checks, all
+  passing, in 2,191 s.
+- ``make lorca_dfa4-signoff SIGNOFF_RECORD=--release``: SIGNOFF PASS (29
+  passed, record 30 of 30), own checks passing, in 3,058 s, of which it
+  waited part for the lock.
+- The figures equal those recorded from ``cba3f65``'s working tree: cell
+  area 8,199.1 and 10,233 um2, setup at SS +84.7 and +60.4 ps, hold at FF
+  +13.1 and +13.5 ps, power 80.621 and 103.18 mW, wire length 494,300 and
+  606,170 um.
+- Worst setup at SS: ``m_result_ready[1]`` into lane 1's result FIFO head
+  (three lanes); ``scan_in[0]`` into the SI pin of
+  ``u_apb_slave.req_addr[13]``, timed against ``pclk`` in func mode (four
+  lanes). Worst hold at FF: a lane 1 slot entry register (three lanes) and
+  ``u_dispatcher.recent[2][12]`` (four lanes).
+- IR drop with every M9 pin at the supply: VDD 1.24%, VSS 1.27% at three
+  lanes; VDD 1.36%, VSS 2.10% at four.
+- ``make handoff`` (77 s) and ``make lorca_dfa4-handoff`` (79 s) on the same
+  clone: the abstract's outline and its 443 (471) pins equal release 1.1's,
+  and the whole abstract LEF equals release 1.2's by checksum at both levels;
+  the parent trial routed every pin and supply strap and passed its func and
+  shift timing at SS and FF. Manifests: ``runs/release-1.3-manifest.txt``
+  and ``runs/release-1.3-manifest-four-lanes.txt``.
+- ``make hold-report`` and ``make lorca_dfa4-hold-report`` on the release
+  layouts gave the hold cell tables above.
+
+Excerpt of the three-lane release sign-off (check lines, times left out);
+the four-lane run lists the same checks with the same item counts and
+verdicts, ending ``SIGNOFF PASS lorca_dfa4: 29 passed``::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  size         2 of 2 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  design       14 of 14 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        54 of 54 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  corners      14 of 14 items passed
+  PASS  crossings    9 of 9 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  macros       15 of 15 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  26 of 26 items passed
+  PASS  clocks       21 of 21 items passed
+  PASS  sdc          30 of 30 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  power        4 of 4 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  ir           2 of 2 items passed
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        7 of 7 items passed
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       30 of 30 items passed
+  SIGNOFF PASS lorca_dfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The timing model sessions of ``make handoff`` read the constraints before
+the wires, so their printed worst slack differs a little from the
+sign-off's; each corner's model is written in a session of its own. Their
+SDC has no driving cells, since the parent drives the ports. With it, the
+four-lane fast session reads func hold +3.7 ps at
+``apb_paddr[3]`` into ``u_apb_slave.req_addr[3]`` (sign-off, with its
+BUFx4 driver: +16.0 ps at that end), and +2.8 ps with the wires read first;
+the models written in the two orders are equal but for the fifth digit of
+two table indices. The model's hold arcs at the APB inputs are what the
+parent times against; the parent trial passed on them.
+
+Supply bumps
+~~~~~~~~~~~~
+
+``make ir-bumps`` and ``make lorca_dfa4-ir-bumps`` (``BUMP_PITCH`` 50 and
+35) on the release layouts, 16 um bumps each contacting every strap of its
+rail beneath it:
+
+=====  ====================  ====================  ====================  ====================
+Pitch  Three lanes, VDD      Three lanes, VSS      Four lanes, VDD       Four lanes, VSS
+=====  ====================  ====================  ====================  ====================
+50 um  2.57% (18.0 mV)       2.32% (16.3 mV)       2.94% (20.6 mV)       3.71% (26.0 mV),
+                                                                         fails
+35 um  1.46% (10.2 mV)       1.92% (13.4 mV)       1.86% (13.0 mV)       2.20% (15.4 mV)
+30 um  not run               not run               1.57% (11.0 mV)       2.12% (14.8 mV)
+=====  ====================  ====================  ====================  ====================
+
+Release 1.2 gave 2.59% (three lanes) and 3.56% (four lanes, VSS) at 50 um.
+At 35 um the three-lane block stays within its 2% share; at 50 um neither
+level does, and the four-lane VSS drop at the north-east corner
+(``u_match_engine.front_report[128]``) is over the whole 3% budget.
+
+At four lanes no pitch brings VSS within the 2% share: at 35 and 30 um the
+worst point is the one that the sign-off, with every M9 pin at the supply,
+already reads at 2.10% (``u_match_engine.gen_queue[3].entry[14][15]``, at
+x = 237.9, y = 48.1 um). The sign-off's VSS voltages in 15 um bins put the
+whole drop above 8 mV in the east strip south of y = 60 um, beside the VSS
+strap at x = 236.6 um. That strap is the one that the grid builder draws
+in pieces east of the match-list column (F15), and south of the column it
+drew none: the grid script makes one strap of the pieces over the core's
+height and joins it to the M8 straps, but the via stacks from the rails up
+to M9 stand only where the builder drew pieces, north of y = 60 um. South
+of that the rails of the corner reach VSS only at the strap 10.2 um west.
+
 What stays open
 ---------------
 
@@ -166,8 +293,8 @@ What stays open
   toward the farthest register 20.5 um at the end: registers move after the
   groups are placed. At four lanes the same 1.5% share of a smaller cell
   area gives 53 groups, two fewer.
-- The bump study was not run on these layouts; the four-lane drop at the M9
-  pins rose from 1.51% to 2.10%.
+- The supply feed: at four lanes the parent must feed each rail from bumps
+  at 35 um or closer (see Supply bumps); the feed stays with the parent.
 - Hold is repaired three times (tree, global route, extracted wires), and
   the last pass on extracted wires still adds cells at the ends that
   routing moved.

@@ -578,3 +578,40 @@ the core in um2. A record of each run stands beside this table.
      - n/a
      - n/a
      - ``release-1.3.rst``
+   * - release 1.3, release run: ``make signoff`` and ``make
+       lorca_dfa4-signoff`` with ``--release``, clean clone
+     - ``142789f``
+     - 3 and 4
+     - GDS; SIGNOFF PASS, 29 passed each, record 30 of 30; own checks,
+       hand-off and parent trial pass
+     - +84.7; +60.4
+     - 0; 0
+     - +13.1; +13.5
+     - 0
+     - 0
+     - 8,199; 10,233
+     - ``release-1.3.rst``
+   * - release 1.3, hold report and bump study of the release layouts
+     - ``142789f``
+     - 3 and 4
+     - ``make hold-report``; ``make ir-bumps`` at 50, 35 (and 30 at four
+       lanes) um
+     - n/a
+     - n/a
+     - +13.1; +13.5
+     - n/a
+     - n/a
+     - 8,199; 10,233
+     - ``release-1.3.rst``
+   * - release 1.3, CI (.ci/run) on the release commit
+     - ``142789f``
+     - 3 and 4
+     - placement, proof of the placed netlist, register map test, early and
+       fault checks; passed in 618 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release-1.3.rst``
