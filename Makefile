@@ -543,6 +543,16 @@ check-floorplan-fault: place
 	@grep -q "^  FAIL  every M9 supply shape spans the core's height .* 1 short" $(BUILD)/fault/check_floorplan_strap.txt
 	@grep -q "^  FAIL  every M9 supply pin box spans the core's height (.* 1 short)" $(BUILD)/fault/check_floorplan_strap.txt
 	@echo "check-floorplan-fault: an M9 strap and a pin box cut short fail the check, as they must"
+	@# One stack's M2 to M3 cut removed; judged as a routed layout, since the
+	@# stack check starts at global routing, where the flow completes them.
+	sed '0,/^ *NEW M2 0 + SHAPE STRIPE ( [0-9]* [0-9]* ) VIA23/{//d}' \
+	  $(BUILD)/place/lorca_dfa.def > $(BUILD)/fault/lorca_dfa_stack.def
+	@! cmp -s $(BUILD)/place/lorca_dfa.def $(BUILD)/fault/lorca_dfa_stack.def || { echo "check-floorplan-fault: no stack cut"; exit 1; }
+	CHECK_DEF=$(BUILD)/fault/lorca_dfa_stack.def CHECK_CONFIG="$(FLOW_SETTINGS)" CHECK_STAGE=route CHECK_CHAINS=1 \
+	  openroad -exit -no_splash -no_init -threads 8 scripts/check_floorplan.tcl > $(BUILD)/fault/check_floorplan_stack.txt 2>&1 || true
+	@grep "FAIL" $(BUILD)/fault/check_floorplan_stack.txt
+	@grep -q "^  FAIL  every rail under an M9 strap of its net has a stack to it (.* 1 without)" $(BUILD)/fault/check_floorplan_stack.txt
+	@echo "check-floorplan-fault: a rail whose stack to its strap lacks the M2 to M3 cut fails the check, as it must"
 
 # GATE-LEVEL SIMULATION of the final netlist, from unknown registers: a shift
 # through every scan chain at the shift period, and the control outputs after

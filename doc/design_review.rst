@@ -423,6 +423,25 @@ or claim was wrong), risk (a case that the section left unjudged) and note.
        ``m_result_ready``, so the gate adds no path from the port.
      - ``make power-breakdown`` on the sign-off of release 1.3; the bench,
        coverage and mutants on the RTL
+   * - F20
+     - Found by the bump study of the release 1.3 layouts, not by the
+       review: at four lanes the VSS drop at the M9 pins rose to 2.10% in
+       the south-east corner of the east strip, and no bump pitch kept the
+       block within its 2% share (2.12% at 30 um). The strap joined from
+       pieces (F15) had via stacks down to the rails only where the builder
+       had drawn pieces, from y = 60.5 to 145.8 um; 107 VSS rails south of
+       that and 4 north of it reached VSS only at the strap 10.2 um west. The sign-off's grid and
+       IR checks passed with it.
+     - error
+     - Ahead of global routing the flow copies the builder's own stack onto
+       every rail under the joined strap that has none; from global routing
+       on, the floorplan check fails on any rail under an M9 strap of its
+       net without a stack, and it fails on a fault copy with one stack's M2
+       to M3 cut removed and on the four-lane layout of the release
+       candidate ``142789f`` (111 rails without).
+     - ``make lorca_dfa4-ir-bumps`` before and after; the sign-off's ir
+       check; floorplan check at every stage and ``make
+       check-floorplan-fault`` in CI
 
 Changes after review
 --------------------
@@ -458,6 +477,12 @@ Changes after review
        height, 1.28 um wide.
      - F15: the parent could not reach a strap drawn in pieces. The
        three-lane grid is unchanged, byte for byte in the floorplan DEF.
+   * - Release 1.3: every rail under the four-lane east VSS strap has a via
+       stack to it, copied from the grid builder's own ahead of global
+       routing.
+     - F20: the south-east corner drew its current from the strap 10 um
+       west. The three-lane layout is unchanged: it has no rail without a
+       stack, and its final DEF is the same byte for byte.
    * - Release 1.2: register map revision 1 (``STATUS.RULE_REJECTED``, ``ID``
        bits 7:4 at 1), made on spare cells of a new base layout by metal
        and vias alone.

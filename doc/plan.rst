@@ -776,6 +776,15 @@ BIST, scan, clock tree and supply
   and the east core edge the grid builder draws the last VSS strap in
   pieces, and the grid script joins them into one strap, 1.28 um wide (review
   finding F15), so that each net has 19 straps for the parent to land on.
+  The builder put the via stacks from the rails to M9 only under its pieces,
+  from y = 60.5 to 145.8 um, so ahead of global routing the flow copies one
+  of its stacks onto each VSS rail under the joined strap that has none (111
+  rails, review finding F20). It does so behind the tree rather than in the
+  grid script, because the detailed placement's improvement step reads the
+  supply shapes: with the copies there from the floorplan on, it moved most
+  cells by a fraction of a micron and the tree builder then made 888 clock
+  buffers in place of 644. From global routing on, the floorplan check fails
+  on any rail under a strap of its net without a stack.
 
 Pins
 
@@ -957,7 +966,8 @@ Rails on M1 and M2 reach an M8/M9 mesh through via stacks. The M9 straps
 (1.2 um) run north to south at a quarter of a lane's pitch, so every macro
 has a strap of each net across it, and they are the block's supply pins. The
 M8 straps (0.096 um) run east to west midway between the rails, VDD and VSS
-in turn, and join the M9 straps of their net at every crossing. Over the
+in turn, and join the M9 straps of their net at every crossing. Every rail
+that runs under a strap of its net has a stack to it. Over the
 macros, stacks of six cuts run from the M9 straps down to the macros' M4
 straps, and an M8 strap crosses a macro at every place of the mesh that
 leaves the other net's stacks clear and makes no step under the M8 minimum

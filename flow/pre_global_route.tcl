@@ -1,3 +1,8 @@
+# RAIL STACKS
+# Rails under a joined strap get their stacks here, ahead of routing.
+source [file join [file dirname [info script]] rail_stacks.tcl]
+puts "GRID: [copy_rail_stacks] rail stacks copied"
+
 # LAYER CAPACITY
 # The platform keeps a quarter of every layer back. Over the macros, whose
 # obstructions take M1 to M4, M6 is the only horizontal layer, and the grid's

@@ -326,6 +326,60 @@ foreach bterm [$block getBTerms] {
 check [expr {[llength $m9_shapes] > 0 && [llength $short] == 0}] \
   "every M9 supply shape spans the core's height ([llength $m9_shapes] shapes, [llength $short] short) [lrange $short 0 3]"
 check [expr {$m9_pins > 0 && $short_pins == 0}] "every M9 supply pin box spans the core's height ($m9_pins boxes, $short_pins short)"
+# Every place where an M2 rail runs under the whole width of an M9 strap of
+# its net carries a via stack between them, so that no stretch of a strap
+# leaves its rails to be fed from the next strap along thin M1 and M2. A
+# rail within 40 nm of the strap's end is left out: a stack's M9 pad there
+# would stand past the strap. The flow copies the stacks under a joined
+# strap ahead of global routing, so the check judges layouts from then on.
+if {$::env(CHECK_STAGE) ni {floorplan place cts}} {
+set stack_at [dict create]
+set rails {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} { set via [$box getTechVia] }
+        if {[[$via getBottomLayer] getName] eq "M2"} {
+          lassign [$box getViaXY] vx vy
+          dict lappend stack_at "$name [expr {round($vy / 10.0)}]" $vx
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M2" && [$box getDX] > [$box getDY]} {
+        lappend rails [list $name [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+}
+set pad_reach [expr {round(0.04 * $dbu)}]
+set crossings 0
+set unstacked {}
+foreach strap $m9_straps {
+  lassign $strap net x0 x1 y0 y1
+  foreach rail $rails {
+    lassign $rail rail_net rx0 rx1 ry
+    if {$rail_net ne $net || $rx0 > $x0 || $rx1 < $x1 || $ry - $pad_reach < $y0 || $ry + $pad_reach > $y1} { continue }
+    incr crossings
+    set found 0
+    if {[dict exists $stack_at "$net [expr {round($ry / 10.0)}]"]} {
+      foreach vx [dict get $stack_at "$net [expr {round($ry / 10.0)}]"] {
+        if {$vx >= $x0 && $vx <= $x1} { set found 1; break }
+      }
+    }
+    if {!$found} {
+      lappend unstacked "$net ([format %.3f [expr {($x0 + $x1) / 2 / $dbu}]], [format %.3f [expr {$ry / $dbu}]])"
+    }
+  }
+}
+check [expr {$crossings > 0 && [llength $unstacked] == 0}] \
+  "every rail under an M9 strap of its net has a stack to it ($crossings crossings, [llength $unstacked] without) [lrange $unstacked 0 3]"
+} else {
+  puts "  note  rail stacks are judged from global routing on, where the flow completes them"
+}
 set pin_layers [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
