@@ -42,16 +42,16 @@ lorca_dfa4,bench_waiting_stream_passed,9
 lorca_dfa4,bench_window_from_ns,54375.5
 lorca_dfa4,bench_window_to_ns,56061.5
 lorca_dfa4,bytes_per_lane_cycle,1
-lorca_dfa4,cell_area_um2,10232.9
+lorca_dfa4,cell_area_um2,10248
 lorca_dfa4,core_area_um2,34628.1
 lorca_dfa4,die_area_um2,36301.2
 lorca_dfa4,excepted_endpoints,396
 lorca_dfa4,exceptions,8
-lorca_dfa4,hold_slack_ns,0.013548
+lorca_dfa4,hold_slack_ns,0.013651
 lorca_dfa4,max_delays_ns,1
 lorca_dfa4,period_ns,1
-lorca_dfa4,power_mw,103.175
-lorca_dfa4,setup_slack_ns,0.060396
+lorca_dfa4,power_mw,103.173
+lorca_dfa4,setup_slack_ns,0.060045
 lorca_dfa4,synth_cells,53554
 lorca_dfa4,timed_endpoints,119070
-lorca_dfa4,wire_length_um,606170
+lorca_dfa4,wire_length_um,606589
