@@ -520,24 +520,28 @@ east core edge, is 1.28 um wide; the others are 1.2 um. The grid builder
 first drew that strap in 79 pieces, and the grid script now joins them (the
 floorplan check fails on a strap or pin box that is shorter than the core).
 
-The sign-off's IR analysis, with every M9 pin held at the supply, gives the
-block's own drop: 1.66% on VDD (11.6 mV, at the clock root buffer) and 1.40%
-on VSS (9.8 mV, at a clock buffer in the east strip south of the match lists). Fed from the bump
-array described above (``make lorca_dfa4-ir-bumps BUMP_PITCH=...`` on the
-same layout):
+Every rail under the easternmost VSS strap has a via stack to it (review
+finding F20); without them the south-east corner drew its current from the
+strap 10 um west, and no bump pitch kept the block within its share. The
+sign-off's IR analysis, with every M9 pin held at the supply, gives the
+block's own drop: 1.36% on VDD (9.6 mV, at a lane 2 register at the top of
+the core) and 1.45% on VSS (10.1 mV, at the clock root buffer), in the
+``--record`` run of commit ``f5200d8`` that the release run of release 1.3
+built again. Fed from the bump array described above (``make
+lorca_dfa4-ir-bumps BUMP_PITCH=...`` on the same layout):
 
 ===========  ====================================  ====================================
 Bump pitch   VDD                                   VSS
 ===========  ====================================  ====================================
-50 um        2.94% (20.6 mV), high match-list      3.63% (25.4 mV), an output buffer
-             macro                                 at the north-east corner: fails
-35 um        1.91% (13.4 mV), clock root buffer    1.83% (12.8 mV), lane 0 class macro
+50 um        2.94% (20.6 mV), high match-list      3.56% (24.9 mV), low match-list
+             macro                                 macro: fails
+35 um        1.86% (13.0 mV), clock leaf buffer    1.83% (12.8 mV), lane 0 class macro
 ===========  ====================================  ====================================
 
 The parent must feed each rail of the four-lane block from bumps at 35 um or
 closer, or from a grid that contacts every M9 strap at least as densely. At
 50 um the block alone takes more than the whole 3% budget on VSS: the bump
-array leaves the north-east corner and the east strap without a near bump.
+array leaves the match-list column and the east strap without a near bump.
 The macros' currents are assumed as at three lanes, so the figures are
 estimates.
 

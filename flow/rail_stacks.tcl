@@ -17,8 +17,8 @@
 # detailed placement's improvement step reads the supply shapes, and with
 # the copies in place from the floorplan on it moved 33,522 cells by a
 # median of 0.16 um, after which the tree builder made 888 clock buffers in
-# place of 644. The legalizations behind the tree and behind global routing
-# gave the same places with and without the copies.
+# place of 644. Copied here, behind the tree, they leave the layout of the
+# tree step as it was.
 
 proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -85,20 +85,22 @@ which was ``signoff run --only slack,power`` on the step's final layout.
 Results
 -------
 
-``make signoff SIGNOFF_RECORD=--record`` and ``make lorca_dfa4-signoff
-SIGNOFF_RECORD=--record`` at ``cba3f65``'s content: SIGNOFF PASS, 28 passed
-each (frozen, antenna, rebuilt, levels, faults and record not applicable).
-Slack in ps:
+``make signoff SIGNOFF_RECORD=--record`` at ``cba3f65``'s content and
+``make lorca_dfa4-signoff SIGNOFF_RECORD=--record`` at ``f5200d8``'s, with
+the four-lane rail stacks of F20 (see Four-lane rail stacks): SIGNOFF PASS,
+28 passed each (frozen, antenna, rebuilt, levels, faults and record not
+applicable). The release run on a clean clone gave the same figures. Slack
+in ps:
 
 ===========  ===========================  ===========================
 Mode, check  Three lanes, SS / TT / FF    Four lanes, SS / TT / FF
 ===========  ===========================  ===========================
-func setup   +84.7 / +192.8 / +241.4      +60.4 / +189.1 / +248.1
-func hold    +32.9 / +23.0 / +13.1        +31.9 / +21.3 / +13.5
-bist setup   +84.7 / +202.3 / +253.3      +60.4 / +189.1 / +248.1
-bist hold    +32.9 / +23.0 / +13.1        +31.9 / +21.3 / +13.5
-shift setup  +1602.7 / +1877.4 / +2028.5  +1589.3 / +1850.4 / +1991.4
-shift hold   +32.9 / +23.0 / +13.1        +31.9 / +21.3 / +13.5
+func setup   +84.7 / +192.8 / +241.4      +60.0 / +171.5 / +226.7
+func hold    +32.9 / +23.0 / +13.1        +31.7 / +21.2 / +13.7
+bist setup   +84.7 / +202.3 / +253.3      +60.0 / +191.2 / +258.2
+bist hold    +32.9 / +23.0 / +13.1        +31.7 / +21.2 / +13.7
+shift setup  +1602.7 / +1877.4 / +2028.5  +1582.8 / +1847.4 / +1993.3
+shift hold   +32.9 / +23.0 / +13.1        +31.7 / +21.2 / +13.7
 ===========  ===========================  ===========================
 
 Against the earlier releases (1.3 / 1.2 / 1.1):
@@ -106,38 +108,40 @@ Against the earlier releases (1.3 / 1.2 / 1.1):
 =========================  ===============================  ===============================
 Figure                     Three lanes                      Four lanes
 =========================  ===============================  ===============================
-Cell area (um2)            8,199.1 / 9,153.4 / 8,436.9      10,232.9 / 11,461.6 / 10,467.9
+Cell area (um2)            8,199.1 / 9,153.4 / 8,436.9      10,248.0 / 11,461.6 / 10,467.9
 Target                     at most 8,810                    at most 10,940
-Placed cells               50,039 / 61,493 / 51,844         62,143 / 77,408 / 65,305
-Hold cells                 1,119 / 11,812 / 3,018           1,139 / 14,203 / 3,401
-Hold cell area (um2)       77.9 / 913.6 / 243.5             78.9 / 1,094.8 / 269.5
-func setup at SS (ps)      +84.7 / +17.1 / +55.6            +60.4 / +22.8 / +33.6
-Hold at FF, worst mode     +13.1 / +15.9 / +7.7             +13.5 / +17.7 / +5.4
-Power (mW)                 80.62 / 82.22 / 81.92            103.18 / 105.36 / 104.91
-IR drop at the M9 pins     1.27% / 1.28% / 1.33%            2.10% / 1.51% / 1.66%
-SLVT share                 4.0% / 1.3% / 1.2%               5.4% / not read / not read
+Placed cells               50,039 / 61,493 / 51,844         62,270 / 77,408 / 65,305
+Hold cells                 1,119 / 11,812 / 3,018           1,140 / 14,203 / 3,401
+Hold cell area (um2)       77.9 / 913.6 / 243.5             78.7 / 1,094.8 / 269.5
+func setup at SS (ps)      +84.7 / +17.1 / +55.6            +60.0 / +22.8 / +33.6
+Hold at FF, worst mode     +13.1 / +15.9 / +7.7             +13.7 / +17.7 / +5.4
+Power (mW)                 80.62 / 82.22 / 81.92            103.17 / 105.36 / 104.91
+IR drop at the M9 pins     1.27% / 1.28% / 1.33%            1.45% / 1.51% / 1.66%
+SLVT share                 4.0% / 1.3% / 1.2%               5.8% / not read / not read
 Synthesis cells            42,806 / 45,112 / 43,594         53,554 / 55,861 / 55,552
 =========================  ===============================  ===============================
 
-Hold cells by class, ``make hold-report`` on the final layouts of the
-release run, against the release 1.2 bases (cells, um2):
+Hold cells by class, ``make hold-report`` on the final layouts (three
+lanes: the release candidate's release run; four lanes: ``f5200d8``'s
+``--record`` run), against the release 1.2 bases (cells, um2):
 
 ================  =============  ==============  =============  ================
 Class             1.3, 3 lanes   1.2, 3 lanes    1.3, 4 lanes   1.2, 4 lanes
 ================  =============  ==============  =============  ================
 clk to pclk       8 (0.5)        224 (20.2)      18 (1.3)       171 (14.5)
-Macro pins        348 (22.4)     1,296 (108.6)   389 (25.6)     1,220 (98.6)
-Input ports       287 (22.9)     417 (35.4)      295 (23.4)     457 (38.5)
-BIST              44 (3.2)       349 (27.6)      24 (1.6)       397 (30.9)
-Scan hops         348 (22.4)     9,494 (719.4)   315 (20.6)     11,911 (908.8)
-Func, same clock  84 (6.5)       32 (2.3)        98 (6.4)       47 (3.4)
-Total             1,119 (77.9)   11,812 (913.6)  1,139 (78.9)   14,203 (1,094.8)
+Macro pins        348 (22.4)     1,296 (108.6)   387 (25.5)     1,220 (98.6)
+Input ports       287 (22.9)     417 (35.4)      295 (23.3)     457 (38.5)
+BIST              44 (3.2)       349 (27.6)      22 (1.4)       397 (30.9)
+Scan hops         348 (22.4)     9,494 (719.4)   319 (20.7)     11,911 (908.8)
+Func, same clock  84 (6.5)       32 (2.3)        99 (6.4)       47 (3.4)
+Total             1,119 (77.9)   11,812 (913.6)  1,140 (78.7)   14,203 (1,094.8)
 ================  =============  ==============  =============  ================
 
 That the macro pins and the scan hops both hold 348 cells at three lanes is
 a coincidence of the counts (22.42 and 22.38 um2). At four lanes the cells
-are 527 HB1xp67, 108 HB2xp67, 91 HB3xp67, 34 HB4xp67, 337 BUFx2 (one SLVT)
-and 41 BUFx4.
+are 530 HB1xp67, 108 HB2xp67, 91 HB3xp67, 34 HB4xp67, 342 BUFx2 (one SLVT)
+and 35 BUFx4 (the release candidate's four-lane layout: 1,139 cells, 78.9
+um2, 389 on macro pins, 24 BIST, 315 on scan hops, 98 func).
 
 At three lanes the hops on one clock leaf rose from 62.7% to 92.2%
 (four lanes: 64.5% to 93.5%), and the hops between ``clk`` and ``pclk``
@@ -154,7 +158,7 @@ Group                    Three lanes      Four lanes
 Macros (views + arrays)  69.48            89.76
 Clock network            3.59 (32.3%)     4.28 (31.9%)
 Registers                7.28             8.79
-Combinational logic      0.16             0.21
+Combinational logic      0.16             0.22
 Hold cells               0.004            0.005
 Spares                   0.10             0.13
 Registers gated          52.6%            55.1%
@@ -163,11 +167,102 @@ Registers gated          52.6%            55.1%
 The clock network's share is of the power outside the macros; it stays
 under a third at both levels.
 
+Four-lane rail stacks (review finding F20)
+------------------------------------------
+
+The bump study of the release candidate (``142789f``, see Supply bumps
+below) found that no bump pitch kept the four-lane VSS drop within the
+block's 2% share, because the block's own drop at the M9 pins was already
+2.10%, at ``u_match_engine.gen_queue[3].entry[14][15]`` (x = 237.9,
+y = 48.1 um). The sign-off's VSS voltages in 15 um bins put all of the drop
+above 8 mV in the east strip south of y = 60 um, beside the VSS strap at
+x = 236.6 um. That strap is the one that the grid builder draws in pieces
+east of the match-list column (F15); the grid script makes one strap of the
+pieces over the core's height and joins it to the M8 straps, but the
+builder's via stacks from the rails up to M9 stood only under its pieces,
+from y = 60.5 to 145.8 um. The 107 VSS rails south of that and 4 north of it
+reached VSS only at the strap 10.2 um west, along M1 and M2.
+
+The fix copies the builder's own stack under that strap (22 shapes: the cuts
+and pads of V2 to V8, in a 1.2 um column and a 40 nm column) onto every rail
+of its net that runs under the strap's whole width and has none, where the
+copy's pads stay within the strap's ends (111 rails; the two end rails are
+40 nm from the strap's end and are left out, as the check leaves them out).
+The floorplan check now fails on a rail under an M9 strap of its net with no
+stack; on the release candidate's four-lane layout it reports 111.
+
+Two places for the copies were run, each to sign-off with ``--record``:
+
+========================================  ==================  ==================  ==================
+Four lanes                                Without (142789f)   In the grid script  Ahead of global
+                                                                                  routing (f5200d8)
+========================================  ==================  ==================  ==================
+IR drop at the M9 pins, VDD / VSS         1.36% / 2.10%       1.09% / 1.45%       1.36% / 1.45%
+Clock buffers made by the tree builder    644                 888                 644
+Clock network power (mW, share)           4.28 (31.9%)        5.40 (37.1%)        4.28 (31.9%)
+Power (mW)                                103.18              104.31              103.17
+Cell area (um2)                           10,232.9            10,331.5            10,248.0
+Hold cells                                1,139               1,622               1,140
+Setup at SS / hold at FF (ps)             +60.4 / +13.5       +62.4 / +13.6       +60.0 / +13.7
+Wire length (um)                          606,170             616,404             606,589
+========================================  ==================  ==================  ==================
+
+With the copies in the grid script, global placement was the same and the
+legalization too, but the detailed placement's improvement step, which
+reads the supply shapes, ended 24 um of HPWL apart (526,068 against
+526,092 um) and left 33,522 cells elsewhere, by a median of 0.16 um. On that
+placement the tree builder clustered the 16,113 sinks into 853 leaves of
+mostly 16 to 21 sinks instead of 624 leaves that often took 50, and the
+clock network then took more than a third of the power outside the macros.
+The tree builder's clustering turns on small moves of the registers; that
+is a weakness of the flow, which the places of the copies only avoid. Ahead
+of global routing, behind the tree, the copies leave placement and tree as
+they were: the layout of the tree step is the release candidate's byte for
+byte, and the repairs behind global routing differ by 15 um2 of cells. The three-lane layout has no rail without a stack, so nothing is
+copied there.
+
 Release run
 -----------
 
-Commit ``142789f`` adds to ``cba3f65`` only records, documents, the layout
-pictures and the open spare item in ``signoff/pending``. Both levels were
+Release commit ``dcf5ed1`` adds to the candidate the rail stacks of F20
+(``f5200d8``) and the four-lane figures of that tree's ``--record`` run.
+Both levels were built from it on one clean clone, with an empty HOME and an
+empty build folder, at 8 threads, side by side, the sign-off runs taking
+turns on a lock:
+
+- ``make signoff SIGNOFF_RECORD=--release``: synthesis to GDS, SIGNOFF PASS
+  (29 passed, record 30 of 30 within 2%; frozen, antenna, rebuilt, levels
+  and faults not applicable), own checks passing, in 1,867 s. The final DEF
+  equals the candidate's byte for byte.
+- ``make lorca_dfa4-signoff SIGNOFF_RECORD=--release``: SIGNOFF PASS (29
+  passed, record 30 of 30), own checks passing, in 2,596 s. The final DEF
+  equals that of ``f5200d8``'s ``--record`` run byte for byte.
+- ``make handoff`` (54 s) and ``make lorca_dfa4-handoff`` (67 s) on the same
+  clone: the abstract's outline and its 443 (471) pins equal release 1.1's,
+  the whole abstract LEF equals release 1.2's by checksum at both levels,
+  and the parent trial routed every pin and supply strap and passed its
+  func and shift timing at SS and FF. Manifests:
+  ``runs/release-1.3-manifest.txt`` and
+  ``runs/release-1.3-manifest-four-lanes.txt``; against the candidate's,
+  the three-lane manifest differs only in the GDS checksum, from the same
+  DEF.
+- CI (``.ci/run``) on a clean clone of ``dcf5ed1`` passed in 546 s, the
+  placed netlists of both levels proved EQUIVALENT to the revision-1 RTL.
+- With the ports driven ideally, as in the models' constraints, the
+  four-lane fast model session reads func hold +9.9 ps (sign-off, with its
+  port drivers: +13.7 ps).
+- ``runs/final-units.png`` and ``runs/final-three-lanes.png`` are the
+  three-lane release layout's pictures (``make final`` of ``cba3f65``'s
+  tree, the same DEF), and ``runs/final-units-four-lanes.png`` the four-lane
+  one (``make lorca_dfa4-final`` of ``f5200d8``'s tree, the same DEF as the
+  release run's).
+
+Release candidate run
+---------------------
+
+Release candidate ``142789f`` adds to ``cba3f65`` only records, documents,
+the layout pictures and the open spare item in ``signoff/pending``. Its
+four-lane layout lacks the rail stacks of F20. Both levels were
 built from it on one clean clone, with an empty HOME and an empty build
 folder, at 8 threads, started side by side; the sign-off runs take turns on
 a lock.
@@ -253,35 +348,30 @@ parent times against; the parent trial passed on them.
 Supply bumps
 ~~~~~~~~~~~~
 
-``make ir-bumps`` and ``make lorca_dfa4-ir-bumps`` (``BUMP_PITCH`` 50 and
-35) on the release layouts, 16 um bumps each contacting every strap of its
-rail beneath it:
+``make ir-bumps`` and ``make lorca_dfa4-ir-bumps`` (``BUMP_PITCH`` 50, 35
+and 30), 16 um bumps each contacting every strap of its rail beneath it: on
+the release candidate's layouts from its release run, and on the four-lane
+layout with the rail stacks from ``f5200d8``'s ``--record`` run.
 
-=====  ====================  ====================  ====================  ====================
-Pitch  Three lanes, VDD      Three lanes, VSS      Four lanes, VDD       Four lanes, VSS
-=====  ====================  ====================  ====================  ====================
-50 um  2.57% (18.0 mV)       2.32% (16.3 mV)       2.94% (20.6 mV)       3.71% (26.0 mV),
-                                                                         fails
-35 um  1.46% (10.2 mV)       1.92% (13.4 mV)       1.86% (13.0 mV)       2.20% (15.4 mV)
-30 um  not run               not run               1.57% (11.0 mV)       2.12% (14.8 mV)
-=====  ====================  ====================  ====================  ====================
+=========================  =======  =================  ========================
+Layout                     Pitch    VDD                VSS
+=========================  =======  =================  ========================
+Three lanes                50       2.57% (18.0 mV)    2.32% (16.3 mV)
+Three lanes                35       1.46% (10.2 mV)    1.92% (13.4 mV)
+Four lanes, candidate      50       2.94% (20.6 mV)    3.71% (26.0 mV), fails
+Four lanes, candidate      35       1.86% (13.0 mV)    2.20% (15.4 mV)
+Four lanes, candidate      30       1.57% (11.0 mV)    2.12% (14.8 mV)
+Four lanes, rail stacks    50       2.94% (20.6 mV)    3.56% (24.9 mV), fails
+Four lanes, rail stacks    35       1.86% (13.0 mV)    1.83% (12.8 mV)
+=========================  =======  =================  ========================
 
-Release 1.2 gave 2.59% (three lanes) and 3.56% (four lanes, VSS) at 50 um.
-At 35 um the three-lane block stays within its 2% share; at 50 um neither
-level does, and the four-lane VSS drop at the north-east corner
-(``u_match_engine.front_report[128]``) is over the whole 3% budget.
-
-At four lanes no pitch brings VSS within the 2% share: at 35 and 30 um the
-worst point is the one that the sign-off, with every M9 pin at the supply,
-already reads at 2.10% (``u_match_engine.gen_queue[3].entry[14][15]``, at
-x = 237.9, y = 48.1 um). The sign-off's VSS voltages in 15 um bins put the
-whole drop above 8 mV in the east strip south of y = 60 um, beside the VSS
-strap at x = 236.6 um. That strap is the one that the grid builder draws
-in pieces east of the match-list column (F15), and south of the column it
-drew none: the grid script makes one strap of the pieces over the core's
-height and joins it to the M8 straps, but the via stacks from the rails up
-to M9 stand only where the builder drew pieces, north of y = 60 um. South
-of that the rails of the corner reach VSS only at the strap 10.2 um west.
+Release 1.2 gave 2.59% (three lanes) and 3.56% (four lanes, VSS) at 50 um,
+and 1.92% and 1.83% at 35 um. At 35 um both levels of release 1.3 stay
+within the block's 2% share; at 50 um neither does, and the four-lane VSS
+drop, now at the low match-list macro, is over the whole 3% budget. On the
+candidate's four-lane layout no pitch reached the share: at 35 and 30 um the
+worst point was the one that the sign-off, with every M9 pin at the supply,
+already read at 2.10%, in the corner without rail stacks (F20, above).
 
 What stays open
 ---------------
@@ -293,7 +383,7 @@ What stays open
   toward the farthest register 20.5 um at the end: registers move after the
   groups are placed. At four lanes the same 1.5% share of a smaller cell
   area gives 53 groups, two fewer.
-- The supply feed: at four lanes the parent must feed each rail from bumps
+- The supply feed: at both levels the parent must feed each rail from bumps
   at 35 um or closer (see Supply bumps); the feed stays with the parent.
 - Hold is repaired three times (tree, global route, extracted wires), and
   the last pass on extracted wires still adds cells at the ends that

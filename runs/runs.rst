@@ -578,7 +578,7 @@ the core in um2. A record of each run stands beside this table.
      - n/a
      - n/a
      - ``release-1.3.rst``
-   * - release 1.3, release run: ``make signoff`` and ``make
+   * - release 1.3 candidate, release run: ``make signoff`` and ``make
        lorca_dfa4-signoff`` with ``--release``, clean clone
      - ``142789f``
      - 3 and 4
@@ -603,11 +603,57 @@ the core in um2. A record of each run stands beside this table.
      - n/a
      - 8,199; 10,233
      - ``release-1.3.rst``
-   * - release 1.3, CI (.ci/run) on the release commit
+   * - release 1.3 candidate, CI (.ci/run)
      - ``142789f``
      - 3 and 4
      - placement, proof of the placed netlist, register map test, early and
        fault checks; passed in 618 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release-1.3.rst``
+   * - four-lane rail stacks in the grid script, ``--record``
+     - working tree from ``dad4036``
+     - 4
+     - GDS; SIGNOFF PASS, 28 passed; clock network 37.1%, dropped
+     - +62.4
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 10,332
+     - ``release-1.3.rst``
+   * - four-lane rail stacks ahead of global routing, ``--record``
+     - ``f5200d8``
+     - 4
+     - GDS; SIGNOFF PASS, 28 passed; own checks pass; VSS drop 1.45%
+     - +60.0
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 10,248
+     - ``release-1.3.rst``
+   * - release 1.3, release run with ``--release``, clean clone; hand-offs
+     - ``dcf5ed1``
+     - 3 and 4
+     - GDS; SIGNOFF PASS, 29 passed each, record 30 of 30; own checks,
+       hand-off and parent trial pass
+     - +84.7; +60.0
+     - 0; 0
+     - +13.1; +13.7
+     - 0
+     - 0
+     - 8,199; 10,248
+     - ``release-1.3.rst``
+   * - release 1.3, CI (.ci/run) on the release commit
+     - ``dcf5ed1``
+     - 3 and 4
+     - placement, proof of the placed netlist, register map test, early and
+       fault checks; passed in 546 s
      - n/a
      - n/a
      - n/a
