@@ -6,6 +6,8 @@ netlist=$2
 stages=$3
 shift 3
 lanes=${LANES:?LANES is not set}
+# DEFINES: the design's defines as NAME=VALUE words, LORCA_LANES among them
+defines=${DEFINES:-LORCA_LANES=$lanes}
 threads=${EQUIV_THREADS:-4}
 budget=${EQUIV_BUDGET_S:-1200}
 synth_exe=${SYNTH_EXE:-gatesyn}
@@ -47,7 +49,7 @@ done
 # REFERENCE
 # The scan outputs come off, as in the netlist's copy. The SRAM macros have
 # only a Liberty view, so they stay boxes compared at their pins.
-"$synth_exe" ref --top lorca_dfa -D "LORCA_LANES=$lanes" $(printf -- '--lib %s ' "${libraries[@]}") \
+"$synth_exe" ref --top lorca_dfa $(printf -- '-D %s ' $defines) $(printf -- '--lib %s ' "${libraries[@]}") \
   --remove-port scan_out --findings "$inputs/ref.findings" --threads "$threads" -o "$inputs/ref.v" "$@" \
   > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; echo "equiv: FAIL, no reference"; exit 1; }
 for file in "$inputs/ref.v.boxes" "$inputs/ref.findings"; do

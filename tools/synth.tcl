@@ -3,6 +3,8 @@ lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 set top lorca_dfa
 set lanes $::env(LANES)
+# DEFINES: the design's defines as NAME=VALUE words, LORCA_LANES among them
+set defines [expr {[info exists ::env(DEFINES)] ? $::env(DEFINES) : "LORCA_LANES=$lanes"}]
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir
@@ -48,7 +50,7 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top $top -define LORCA_LANES=$lanes {*}$rtl_files
+read_rtl -top $top {*}[concat {*}[lmap define $defines {list -define $define}]] {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Cells named by the constraints, and the clock gates, stay as instantiated.
