@@ -1,10 +1,17 @@
 // Ternary-rule DFA scan engine: top level with instances and wiring only.
 // LORCA_LANES sets the number of walk lanes; the released block has three.
+// LORCA_PORT_SKID set to 1 gives both east ports a skid entry beside their
+// port register, so that each port's ready reaches only that register and the
+// skid entry (the 1.25 GHz grade); 0, the default, leaves them without.
 `ifndef LORCA_LANES
 `define LORCA_LANES 3
 `endif
+`ifndef LORCA_PORT_SKID
+`define LORCA_PORT_SKID 0
+`endif
 module lorca_dfa #(
-  parameter int LANES = `LORCA_LANES
+  parameter int LANES = `LORCA_LANES,
+  parameter int PORT_SKID = `LORCA_PORT_SKID
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -368,7 +375,7 @@ module lorca_dfa #(
   end
 
   // MATCH ENGINE
-  match_engine #(.LANES(LANES)) u_match_engine (
+  match_engine #(.LANES(LANES), .PORT_SKID(PORT_SKID)) u_match_engine (
     .clk           (clk),
     .core_reset    (core_reset),
     .scan_mode     (scan_mode),
@@ -405,7 +412,7 @@ module lorca_dfa #(
   );
 
   // RESULT EGRESS
-  result_egress #(.LANES(LANES)) u_result_egress (
+  result_egress #(.LANES(LANES), .PORT_SKID(PORT_SKID)) u_result_egress (
     .clk             (clk),
     .core_reset      (core_reset),
     .scan_en         (scan_en),

@@ -1,6 +1,10 @@
 // Match queues, match-list reads and writes, and the match report port.
+// PORT_SKID = 1 gives the output buffer a third entry, a skid entry, and
+// issues a list read by registered state alone, so that the port's ready
+// reaches only the output buffer.
 module match_engine #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int PORT_SKID = 0
 ) (
   input  logic                clk,
   input  logic                core_reset,
@@ -163,11 +167,16 @@ module match_engine #(
   // Three reports fit between the read and the port (list register and two
   // buffer entries), so a read is issued while fewer are held, or while the
   // front entry leaves the port in this cycle. The port's ready then reaches
-  // the macro enables, which one report a cycle needs.
+  // the macro enables, which one report a cycle needs. With PORT_SKID the
+  // buffer has a third entry, and a read is issued while fewer than four are
+  // held, whether or not the front entry leaves: three in flight (read, list
+  // register, front) keep one report a cycle, and a fourth always finds a
+  // buffer entry, so the ready reaches only the buffer.
   logic             read_valid;
   logic             list_valid;
   logic             front_valid;
   logic             back_valid;
+  logic             back2_valid;
   logic             take;
   logic [2:0]       held;
   logic             room;
@@ -183,8 +192,9 @@ module match_engine #(
   logic             pick_epoch;
 
   assign take = front_valid & m_match_ready;
-  assign held = 3'(read_valid) + 3'(list_valid) + 3'(front_valid) + 3'(back_valid);
-  assign room = (held < 3'd3) | take;
+  assign held = PORT_SKID ? (3'(read_valid) + 3'(list_valid) + 3'(front_valid) + 3'(back_valid) + 3'(back2_valid))
+                          : (3'(read_valid) + 3'(list_valid) + 3'(front_valid) + 3'(back_valid));
+  assign room = PORT_SKID ? (held < 3'd4) : ((held < 3'd3) | take);
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -338,7 +348,7 @@ module match_engine #(
   logic [2:0]    list_slot;
   logic          list_move;
 
-  assign list_move = list_valid & (~back_valid | take);
+  assign list_move = PORT_SKID ? (list_valid & ~back2_valid) : (list_valid & (~back_valid | take));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -386,7 +396,7 @@ module match_engine #(
       if (back_load) begin
         back_valid <= 1'b1;
       end else if (take && back_valid) begin
-        back_valid <= list_move;
+        back_valid <= PORT_SKID ? (back2_valid | list_move) : list_move;
       end
     end
   end
@@ -396,11 +406,59 @@ module match_engine #(
       front_lane <= back_valid ? back_lane : list_lane;
       front_slot <= back_valid ? back_slot : list_slot;
     end
-    if (back_load || (take && back_valid && list_move)) begin
+    if (PORT_SKID ? (take && back2_valid) : 1'b0) begin
+      back_report <= back2_report;
+      back_lane <= back2_lane;
+      back_slot <= back2_slot;
+    end else if (back_load || (take && back_valid && list_move)) begin
       back_report <= list_report;
       back_lane <= list_lane;
       back_slot <= list_slot;
     end
+  end
+
+  // SKID ENTRY
+  // Behind the back entry; it moves up as the front entry leaves.
+  logic [MW-1:0] back2_report;
+  logic [2:0]    back2_lane;
+  logic [2:0]    back2_slot;
+
+  if (PORT_SKID) begin : gen_skid
+    logic          valid_q;
+    logic [MW-1:0] report_q;
+    logic [2:0]    lane_q;
+    logic [2:0]    slot_q;
+    logic          load;
+
+    assign load = list_move & front_valid & ~take & back_valid & ~valid_q;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        valid_q <= 1'b0;
+      end else if (load) begin
+        valid_q <= 1'b1;
+      end else if (take) begin
+        valid_q <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        report_q <= list_report;
+        lane_q <= list_lane;
+        slot_q <= list_slot;
+      end
+    end
+
+    assign back2_valid = valid_q;
+    assign back2_report = report_q;
+    assign back2_lane = lane_q;
+    assign back2_slot = slot_q;
+  end else begin : gen_no_skid
+    assign back2_valid = 1'b0;
+    assign back2_report = '0;
+    assign back2_lane = '0;
+    assign back2_slot = '0;
   end
 
   assign m_match_valid = front_valid;

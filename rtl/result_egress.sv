@@ -1,6 +1,10 @@
 // Result path from the lanes to the east-edge FIFOs, with credit return.
+// PORT_SKID = 1 puts a skid entry beside each head register: the FIFO then
+// moves a result toward the port by registered state alone, and the port's
+// ready reaches only the head and skid registers.
 module result_egress #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int PORT_SKID = 0
 ) (
   input  logic                clk,
   input  logic                core_reset,
@@ -71,11 +75,56 @@ module result_egress #(
     logic [RW-1:0] pop_data [POINTER_VALUES];
     logic [2:0]    pop_slot [POINTER_VALUES];
 
+    // SKID ENTRY
+    // With PORT_SKID, a result leaves the body, or passes it, whenever the
+    // skid entry is free, and goes to the head if the head is free or
+    // leaving, else to the skid entry. The head takes the skid entry first.
+    // A result thus still reaches the head in the cycle after the mid-die
+    // register, and the stage holds the head, the skid entry and the body.
+    logic          skid_valid;
+    logic [2:0]    skid_slot;
+    logic [RW-1:0] skid_data;
+    logic          stage_open;
+    logic          to_skid;
+
     assign take = head_valid & m_result_ready[i];
     assign head_load = ~head_valid | take;
-    assign to_head = middle_valid & head_load & (body_count == 4'd0);
+    assign stage_open = PORT_SKID ? ~skid_valid : head_load;
+    assign to_head = middle_valid & stage_open & (body_count == 4'd0);
     assign push = middle_valid & ~to_head;
-    assign pop = head_load & (body_count != 4'd0);
+    assign pop = stage_open & (body_count != 4'd0);
+    assign to_skid = (pop | to_head) & ~head_load;
+
+    if (PORT_SKID) begin : gen_skid
+      logic          valid_q;
+      logic [2:0]    slot_q;
+      logic [RW-1:0] data_q;
+
+      always_ff @(posedge clk) begin
+        if (core_reset) begin
+          valid_q <= 1'b0;
+        end else if (head_load) begin
+          valid_q <= 1'b0;
+        end else if (to_skid) begin
+          valid_q <= 1'b1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (to_skid) begin
+          slot_q <= pop ? pop_slot[read_pointer] : middle_slot;
+          data_q <= pop ? pop_data[read_pointer] : middle_data;
+        end
+      end
+
+      assign skid_valid = valid_q;
+      assign skid_slot = slot_q;
+      assign skid_data = data_q;
+    end else begin : gen_no_skid
+      assign skid_valid = 1'b0;
+      assign skid_slot = '0;
+      assign skid_data = '0;
+    end
 
     // A pointer past the body reads zero, since a read past its end would leave the
     // value open and the equivalence proof would then have to take it as a don't care.
@@ -94,10 +143,13 @@ module result_egress #(
         read_pointer <= '0;
         body_count <= '0;
       end else begin
-        if (pop) begin
+        if (PORT_SKID ? (skid_valid && head_load) : 1'b0) begin
+          head_valid <= 1'b1;
+          head_data <= skid_data;
+        end else if (PORT_SKID ? (pop && head_load) : pop) begin
           head_valid <= 1'b1;
           head_data <= pop_data[read_pointer];
-        end else if (to_head) begin
+        end else if (PORT_SKID ? (to_head && head_load) : to_head) begin
           head_valid <= 1'b1;
           head_data <= middle_data;
         end else if (take) begin
@@ -118,9 +170,11 @@ module result_egress #(
     end
 
     always_ff @(posedge clk) begin
-      if (pop) begin
+      if (PORT_SKID ? (skid_valid && head_load) : 1'b0) begin
+        head_slot <= skid_slot;
+      end else if (PORT_SKID ? (pop && head_load) : pop) begin
         head_slot <= pop_slot[read_pointer];
-      end else if (to_head) begin
+      end else if (PORT_SKID ? (to_head && head_load) : to_head) begin
         head_slot <= middle_slot;
       end
     end
@@ -174,7 +228,8 @@ module result_egress #(
     end
 
     assign ev_result[i] = edge_valid;
-    assign lane_empty[i] = (body_count == 4'd0) & ~head_valid & ~middle_valid;
+    assign lane_empty[i] = PORT_SKID ? ((body_count == 4'd0) & ~head_valid & ~middle_valid & ~skid_valid)
+                                     : ((body_count == 4'd0) & ~head_valid & ~middle_valid);
     assign return_valid[i] = edge_valid | res_credit[i];
 
   end
