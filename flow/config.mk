@@ -69,6 +69,8 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAIN_COUNT = 12
+# Whether each chain must also start on a clk register (see flow/scan_stitch.tcl)
+export SCAN_START_ON_CLK = 0
 # Spare groups for metal-only changes, as a share of the cell area at global
 # placement; the plan's spare cell section derives it.
 export SPARE_SHARE = 1.5

@@ -114,3 +114,46 @@ if {[info exists ::env(STRIP_REGIONS)] && $::env(STRIP_REGIONS)} {
       [join [lmap box $boxes {format "(%.2f %.2f %.2f %.2f)" {*}$box}] " and "]]
   }
 }
+
+# PORT REGISTER REGIONS
+# With PORT_REGISTER_REGIONS set to a width in um, each result link's port
+# registers (the FIFO head, its skid entry and the east-edge register that
+# counts the transfer) get an inclusive region of that width along the east
+# core edge, over the span of the link's own pins (as flow/pins.tcl spreads
+# them). Each link's ready then reaches its registers without a crossing of
+# the die; the FIFO body and the mid-die register stay free, so lane 0's
+# crossing lies on the paths from the lane to the mid-die register and on to
+# the FIFO, which have a cycle each. Only registers join; their logic follows
+# them in placement.
+if {[info exists ::env(PORT_REGISTER_REGIONS)] && $::env(PORT_REGISTER_REGIONS) > 0} {
+  set width $::env(PORT_REGISTER_REGIONS)
+  set list_bottom [expr {$north_y - $north_row_height - $macro_gap}]
+  set low [expr {$core_lly + 1.0}]
+  set high [expr {$list_bottom - 1.0}]
+  set data_bits [llength [lmap bterm [$block getBTerms] {expr {[string match {m_result_data*} [$bterm getName]] ? 1 : [continue]}}]]
+  set per_lane [expr {$data_bits / $lanes + 2}]
+  set pitch [expr {($high - $low) / ($lanes * $per_lane)}]
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set y0 [expr {max($core_lly, $low + $lane * $per_lane * $pitch - 0.5)}]
+    set y1 [expr {min($list_bottom, $low + ($lane + 1) * $per_lane * $pitch + 0.5)}]
+    set x0 [expr {$core_urx - $width}]
+    set name PORT_REGISTERS_$lane
+    set db_region [odb::dbRegion_create $block $name]
+    $db_region setRegionType INCLUSIVE
+    odb::dbBox_create $db_region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($core_urx * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $db_region $name]
+    set members 0
+    set pattern "^u_result_egress\\.gen_lane\\\\?\\\[$lane\\\\?\\\]\\.(head_|gen_skid\\.|edge_)"
+    foreach inst [$block getInsts] {
+      if {[regexp $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    if {$members == 0} {
+      error "region $name has no members"
+    }
+    puts [format "MACROS: region %s of %d registers in (%.2f %.2f %.2f %.2f)" $name $members $x0 $y0 $core_urx $y1]
+  }
+}

@@ -38,6 +38,31 @@ proc shift_load {net} {
   return [lindex $found 0]
 }
 
+# Whether net "to" is net "from", or is driven from it through buffers alone,
+# as repair may put between a chain's last flop, whose output also serves
+# logic, and the scan output's buffer.
+proc buffered_from {from to} {
+  for {set hops 0} {$hops < 20} {incr hops} {
+    if {$to eq $from} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$to getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set to [[$driver findITerm A] getNet]
+    if {$to eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set crossings_before 0
 set crossings_after 0
@@ -60,7 +85,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAIN_COUNT)} {incr chain} {
       error "chain $chain does not end"
     }
   }
-  if {[llength $order] == 0 || $net ne [[$out_buffer findITerm A] getNet]} {
+  if {[llength $order] == 0 || ![buffered_from $net [[$out_buffer findITerm A] getNet]]} {
     error "chain $chain does not end at scan_out_buffer_$chain"
   }
 

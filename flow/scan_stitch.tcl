@@ -107,6 +107,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set flop [lindex $chain_order $index]
   set chain_order [linsert [lreplace $chain_order $index $index] end $flop]
+  # With SCAN_START_ON_CLK, the flop nearest the start that is not on the APB
+  # clock moves to the start too. In functional mode scan_in is timed on clk,
+  # so a chain that starts on an APB register makes a crossing into pclk from
+  # the port, which the crossing bound of one clk period then times from the
+  # port's input delay.
+  if {$::env(SCAN_START_ON_CLK)} {
+    set index 0
+    while {[apb_domain [lindex $chain_order $index]]} {
+      if {[incr index] > 64} {
+        error "chain $chain starts on APB registers only"
+      }
+    }
+    set flop [lindex $chain_order $index]
+    set chain_order [linsert [lreplace $chain_order $index $index] 0 $flop]
+  }
   lappend order $chain_order
 }
 

@@ -451,6 +451,7 @@ if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)} {
   set seen [dict create]
   set broken {}
   set ends {}
+  set starts {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     set length 0
@@ -476,6 +477,9 @@ if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)} {
       }
       dict set seen [$next getName] $chain
       incr length
+      if {$length == 1} {
+        lappend starts $next
+      }
       set last $next
       set net [[$next findITerm QN] getNet]
     }
@@ -515,10 +519,36 @@ if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)} {
   }
   check [expr {[llength $on_sync] == 0}] "no chain ends on a synchronizer's first stage $on_sync"
 
-  # Before the clock tree, the APB registers hang on the test clock mux's output.
+  # The APB registers hang on the test clock mux's output, before the clock
+  # tree straight and behind it through the tree's buffers.
   set apb_clock [[[$block findInst u_pclk_mux.u_cell] findITerm Y] getNet]
-  set on_apb [lmap last $ends {expr {$last ne "" && [[$last findITerm CLK] getNet] eq $apb_clock ? [$last getName] : [continue]}}]
+  proc on_apb_clock {inst} {
+    global apb_clock
+    set net [[$inst findITerm CLK] getNet]
+    for {set hops 0} {$hops < 40 && $net ne "NULL"} {incr hops} {
+      if {$net eq $apb_clock} {
+        return 1
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|CKINV|INV|HB)} [[$driver getMaster] getName]]} {
+        return 0
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return 0
+  }
+  set on_apb [lmap last $ends {expr {$last ne "" && [on_apb_clock $last] ? [$last getName] : [continue]}}]
   check [expr {[llength $on_apb] == 0}] "no chain ends on an APB register $on_apb"
+  if {[setting SCAN_START_ON_CLK]} {
+    set from_apb [lmap first $starts {expr {[on_apb_clock $first] ? [$first getName] : [continue]}}]
+    check [expr {[llength $starts] == $chains && [llength $from_apb] == 0}] \
+      "every chain starts on a clk register ([llength $starts] starts, on APB registers: $from_apb)"
+  }
 
   set unconnected 0
   foreach flop $flops {
