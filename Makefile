@@ -2,24 +2,51 @@ include tools/tools.mk
 .DEFAULT_GOAL := place
 
 # LEVELS
-# LEVEL names the block: lorca_dfa, the released three-lane block, or
-# lorca_dfa4, the four-lane derivative. Each has its design description, its
-# sign-off configuration and a build folder of its own, so both build side by
-# side. The derivative's flow settings add to the three-lane ones.
+# LEVEL names the block: lorca_dfa, the released three-lane block,
+# lorca_dfa4, the four-lane derivative, or lorca_dfa4_1g25, the four-lane
+# block's 1.25 GHz grade. Each has its design description, its sign-off
+# configuration and a build folder of its own, so all build side by side.
+# The derivatives' flow settings add to the three-lane ones, and the grade's
+# to the four-lane ones.
 LEVEL ?= lorca_dfa
 ifeq ($(LEVEL),lorca_dfa)
 DESIGN_JSON := design.json
 LEVEL_DIR := build
 FLOW_SETTINGS := flow/config.mk
+else ifeq ($(LEVEL),lorca_dfa4_1g25)
+DESIGN_JSON := designs/$(LEVEL).json
+LEVEL_DIR := build/$(LEVEL)
+FLOW_SETTINGS := flow/config.mk flow/lorca_dfa4.mk flow/$(LEVEL).mk
 else
 DESIGN_JSON := designs/$(LEVEL).json
 LEVEL_DIR := build/$(LEVEL)
 FLOW_SETTINGS := flow/config.mk flow/$(LEVEL).mk
 endif
+# CONSTRAINTS
+# SDC_DIR holds the level's constraints by mode (flow, func, bist, shift),
+# which the project's scripts read in place. A grade's own folder sets its
+# clock and sources the shared files; the flow's stages and the hand-off
+# models read copies away from that folder, so they get it as one file.
+SDC_DIR := $(if $(wildcard constraints/$(LEVEL)/func.sdc),constraints/$(LEVEL),constraints)
+export SDC_DIR
+SDC_SHARED := constraints/flow.sdc constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
+SDC_FILES := $(sort $(SDC_SHARED) $(wildcard $(SDC_DIR)/*.sdc)) scripts/flat_sdc.py
+ifeq ($(SDC_DIR),constraints)
+FLOW_SDC := constraints/flow.sdc
+else
+FLOW_SDC := $(LEVEL_DIR)/flow/synth/flow.sdc
+endif
+# SDC_COPY MODE FILE: the mode's constraints as one file
+SDC_COPY = python3 scripts/flat_sdc.py $(SDC_DIR)/$(1).sdc $(2)
 $(if $(wildcard $(DESIGN_JSON)),,$(error level $(LEVEL) has no design description $(DESIGN_JSON)))
 # The lane count is the design's define LORCA_LANES, which the RTL, synthesis
 # and the testbench read alike.
 LANES := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['defines']['LORCA_LANES'])")
+# The design's defines as NAME=VALUE words, which synthesis and the
+# equivalence check take as the bench does
+DEFINES := $(shell python3 -c "import json; print(' '.join(k + '=' + v for k, v in sorted(json.load(open('$(DESIGN_JSON)'))['defines'].items())))")
+# The mission clock's period, which the gate-level runs of the bench take
+CLK_PERIOD_NS := $(shell python3 -c "import json; print([c['period_ns'] for c in json.load(open('$(DESIGN_JSON)'))['clocks'] if c['port'] == 'clk'][0])")
 BUILD := $(LEVEL_DIR)/flow
 STAMPS := $(BUILD)/stamps
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -28,7 +55,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_CONFIG := $(CURDIR)/$(lastword $(FLOW_SETTINGS))
 FLOW_WORK := $(CURDIR)/$(BUILD)/orfs
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-  WORK_HOME=$(FLOW_WORK) SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/synth/lorca_dfa.v $(FLOW_TOOLS)
+  WORK_HOME=$(FLOW_WORK) SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/synth/lorca_dfa.v SDC_FILE=$(CURDIR)/$(FLOW_SDC) $(FLOW_TOOLS)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/lorca_dfa/base
 # Sessions of the project's own scripts outside the stock flow
 OWN_SESSION = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
@@ -39,14 +66,14 @@ MODES := flow func bist shift
 
 # Inputs of each stage, by content; the settings file carries the parameters given to make
 SYNTH_SETTINGS := $(STAMPS)/synth.settings
-SYNTH_INPUTS = $(SYNTH_SETTINGS) $(RTL_FILES) $(SYNTH_SCRIPT) constraints/flow.sdc tools/tools.mk
+SYNTH_INPUTS = $(SYNTH_SETTINGS) $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) tools/tools.mk
 FLOORPLAN_INPUTS = $(BUILD)/synth/lorca_dfa.v $(FLOW_SETTINGS) flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl \
-  flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/rc.tcl flow/write_def.tcl flow/picture.tcl constraints/flow.sdc \
+  flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/rc.tcl flow/write_def.tcl flow/picture.tcl $(SDC_FILES) \
   scripts/check_floorplan.tcl flow/kit_views.tcl
 PLACE_INPUTS = $(BUILD)/floorplan/lorca_dfa.def $(FLOW_SETTINGS) flow/post_place.tcl flow/spares.tcl flow/spare_mix.tcl flow/scan_stitch.tcl flow/rc.tcl flow/views.tcl \
-  flow/check_place.tcl flow/report_timing.tcl flow/write_def.tcl flow/picture.tcl constraints/flow.sdc constraints/func.sdc constraints/bist.sdc \
-  constraints/shift.sdc scripts/check_floorplan.tcl flow/kit_views.tcl scripts/cell_mix.tcl
-MODE_SDC = constraints/flow.sdc constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
+  flow/check_place.tcl flow/report_timing.tcl flow/write_def.tcl flow/picture.tcl $(SDC_FILES) \
+  scripts/check_floorplan.tcl flow/kit_views.tcl scripts/cell_mix.tcl
+MODE_SDC = $(SDC_FILES)
 CTS_INPUTS = $(BUILD)/place/lorca_dfa.def $(FLOW_SETTINGS) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/port_buffers.tcl flow/rc.tcl \
   flow/views.tcl flow/report_timing.tcl flow/write_def.tcl $(MODE_SDC) scripts/clock_report.tcl scripts/check_floorplan.tcl \
   flow/kit_views.tcl
@@ -63,20 +90,21 @@ FINAL_INPUTS = $(BUILD)/eco/lorca_dfa.def $(FLOW_SETTINGS) flow/route.mk flow/rc
 # A setting of the stock flow, as it resolves with the project's
 FLOW_SETTING = $(shell $(FLOW_MAKE) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: synth floorplan place equiv cts route final do-synth do-floorplan do-place do-cts do-route do-final check-floorplan \
+.PHONY: scan-start-fault synth floorplan place equiv cts route final do-synth do-floorplan do-place do-cts do-route do-final check-floorplan \
   stage-timing stage-clocks handoff do-handoff handoff-fault
 
 # SYNTHESIS
 synth:
 	@mkdir -p $(STAMPS)
-	@echo "LORCA_LANES=$(LANES)" > $(SYNTH_SETTINGS)
+	@echo "$(DEFINES)" > $(SYNTH_SETTINGS)
 	@flow/stamp.sh $(STAMPS)/synth $(SYNTH_INPUTS) && echo "synth: inputs unchanged" || $(MAKE) --no-print-directory do-synth
 
 do-synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files"; exit 1; }
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth
-	LANES=$(LANES) NUM_CORES=8 $(SYNTHESIZE) $(BUILD)/synth constraints/flow.sdc $(RTL_FILES) \
+	$(if $(filter constraints,$(SDC_DIR)),,$(call SDC_COPY,flow,$(FLOW_SDC)))
+	LANES=$(LANES) DEFINES="$(DEFINES)" NUM_CORES=8 $(SYNTHESIZE) $(BUILD)/synth $(FLOW_SDC) $(RTL_FILES) \
 	  > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	grep -E "FLOW-040|FLOW-042" $(BUILD)/synth/synth.log || true
 	flow/stamp.sh -w $(STAMPS)/synth $(SYNTH_INPUTS)
@@ -142,7 +170,7 @@ equiv: place
 	  FUNCTION_NETLIST_FILE=$(EQUIV_DIR)/lorca_dfa_function.v $(LAYOUT_TCL) flow/write_netlist.tcl \
 	  > $(EQUIV_DIR)/write_netlist.log 2>&1 || { tail $(EQUIV_DIR)/write_netlist.log; exit 1; }
 	@grep "^NETLIST" $(EQUIV_DIR)/write_netlist.log
-	LANES=$(LANES) $(EQUIV_CHECK) $(EQUIV_DIR) $(EQUIV_DIR)/lorca_dfa_function.v $(BUILD)/synth/stages $(RTL_FILES)
+	LANES=$(LANES) DEFINES="$(DEFINES)" $(EQUIV_CHECK) $(EQUIV_DIR) $(EQUIV_DIR)/lorca_dfa_function.v $(BUILD)/synth/stages $(RTL_FILES)
 
 # CLOCK TREE: detailed placement, the tree, and setup and hold repair at both corners
 cts: place
@@ -345,7 +373,7 @@ HANDOFF := $(LEVEL_DIR)/handoff
 HANDOFF_WORK := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_THREADS := 4
-ABSTRACT_PINS := runs/release-1.1-abstract-pins$(if $(filter lorca_dfa4,$(LEVEL)),-four-lanes).lef
+ABSTRACT_PINS := runs/release-1.1-abstract-pins$(if $(filter lorca_dfa4%,$(LEVEL)),-four-lanes).lef
 HANDOFF_SESSION = ODB_FILE=$(BUILD)/final/lorca_dfa.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_PORTS=$(HANDOFF_WORK)/ports.txt \
   HANDOFF_THREADS=$(HANDOFF_THREADS) $(OWN_SESSION) $(LAYOUT_TCL)
 # The parent trial compares the model with the sign-off of the same layout.
@@ -354,7 +382,7 @@ HANDOFF_INPUTS = $(BUILD)/final/lorca_dfa.odb $(BUILD)/final/lorca_dfa.def $(BUI
   $(SCAN_CHAINS) $(HANDOFF_SIGNOFF)/report.json $(ABSTRACT_PINS) scripts/spare_report.tcl flow/spare_mix.tcl \
   scripts/floorplan_record.tcl scripts/scan_description.tcl flow/kit_views.tcl flow/handoff_views.tcl flow/handoff_check.tcl \
   flow/handoff_sdc.tcl flow/handoff_model.tcl flow/handoff_parent.tcl flow/handoff_parent_timing.tcl flow/views.tcl \
-  flow/rc.tcl constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
+  flow/rc.tcl $(SDC_FILES)
 
 handoff: final
 	@flow/stamp.sh $(STAMPS)/handoff $(HANDOFF_INPUTS) && echo "handoff: inputs unchanged" || \
@@ -385,7 +413,7 @@ do-handoff:
 	@# The functional model holds scan_en and scan_mode constant, so the shift
 	@# mode has a model of its own for the parent's scan timing.
 	@for mode in func shift; do \
-	  sed '/^set_driving_cell \|^set_load /d' constraints/$$mode.sdc > $(HANDOFF_WORK)/model_$$mode.sdc; \
+	  $(call SDC_COPY,$$mode) | sed '/^set_driving_cell \|^set_load /d' > $(HANDOFF_WORK)/model_$$mode.sdc; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    echo "handoff: $$mode model and parasitics at the $$corner corner"; \
 	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_WORK)/model_$$mode.sdc $(HANDOFF_SESSION) \
@@ -554,6 +582,18 @@ check-floorplan-fault: place
 	@grep -q "^  FAIL  every rail under an M9 strap of its net has a stack to it (.* 1 without)" $(BUILD)/fault/check_floorplan_stack.txt
 	@echo "check-floorplan-fault: a rail whose stack to its strap lacks the M2 to M3 cut fails the check, as it must"
 
+# The chain start check on the four-lane 1.0 GHz level's placed DEF, judged
+# with this level's settings: its chain 0 starts on an APB register, so the
+# check must fail there.
+scan-start-fault:
+	@test -f build/lorca_dfa4/flow/place/lorca_dfa.def || $(MAKE) --no-print-directory lorca_dfa4-place
+	mkdir -p $(BUILD)/fault
+	CHECK_DEF=build/lorca_dfa4/flow/place/lorca_dfa.def CHECK_CONFIG="$(FLOW_SETTINGS)" CHECK_STAGE=place CHECK_CHAINS=1 \
+	  openroad -exit -no_splash -no_init -threads 8 scripts/check_floorplan.tcl > $(BUILD)/fault/check_floorplan_start.txt 2>&1 || true
+	@grep "FAIL" $(BUILD)/fault/check_floorplan_start.txt
+	@grep -q -E "^  FAIL  every chain starts on a clk register \(12 starts, on APB registers: \{?u_apb_slave" $(BUILD)/fault/check_floorplan_start.txt
+	@echo "scan-start-fault: the layout whose chain starts on an APB register fails the check, as it must"
+
 # GATE-LEVEL SIMULATION of the final netlist, from unknown registers: a shift
 # through every scan chain at the shift period, and the control outputs after
 # both resets. The fault targets plant one fault in a copy of the netlist, and
@@ -597,13 +637,13 @@ xcheck: gate-inputs
 # stuck bit planted in each macro in turn, which BIST_FAIL must name.
 BENCH_PACKAGES := model/dfa_model_pkg.sv tests/cases/tcam_example_pkg.sv tb/lorca_tb_pkg.sv
 bist-sim: gate-inputs
-	$(call GATE_TEST,bist,$(BENCH_PACKAGES) tb/lorca_dfa_tb.sv,lorca_dfa_tb,BENCH,-I tb +test=bist +pclk_ns=4.1 +period_ns=1.0)
+	$(call GATE_TEST,bist,$(BENCH_PACKAGES) tb/lorca_dfa_tb.sv,lorca_dfa_tb,BENCH,-I tb +test=bist +pclk_ns=4.1 +period_ns=$(CLK_PERIOD_NS))
 
 # The testbench's register map test on the netlist: ID, and STATUS.RULE_REJECTED
 # in every rejection case. A copy whose RULE_REJECTED register never loads
 # must fail it.
 status-sim: gate-inputs
-	$(call GATE_TEST,status,$(BENCH_PACKAGES) tb/lorca_dfa_tb.sv,lorca_dfa_tb,BENCH,-I tb +test=rule_status +pclk_ns=4.1 +period_ns=1.0)
+	$(call GATE_TEST,status,$(BENCH_PACKAGES) tb/lorca_dfa_tb.sv,lorca_dfa_tb,BENCH,-I tb +test=rule_status +pclk_ns=4.1 +period_ns=$(CLK_PERIOD_NS))
 
 status-sim-fault: gate-inputs
 	rm -rf $(DFT_DIR)/fault/status
@@ -656,7 +696,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_OUT := $(LEVEL_DIR)/signoff
 
-.PHONY: lock function early ci signoff signoff-timing own-checks crossings densities ir-bumps worst-paths spares spares-fault \
+.PHONY: path-classes retime lock function early ci signoff signoff-timing own-checks crossings densities ir-bumps worst-paths spares spares-fault \
   hold-report power-breakdown
 
 lock:
@@ -762,6 +802,21 @@ crossings:
 	  { grep "^CROSSING" $(BUILD)/final/crossings/crossings.log || tail $(BUILD)/final/crossings/crossings.log; exit 1; }
 	@grep "^CROSSING" $(BUILD)/final/crossings/crossings.log
 
+# The worst setup path at SS of each stage and port class, with its cells,
+# fanout and wire, in func and bist, for the run records (default: this
+# level's final layout; CLASS_LEVEL names another level's)
+CLASS_LEVEL ?= $(LEVEL)
+CLASS_ODB = $(if $(filter $(LEVEL),$(CLASS_LEVEL)),$(BUILD),$(CLASS_LEVEL_DIR)/flow)/final/lorca_dfa.odb
+CLASS_LEVEL_DIR = $(if $(filter lorca_dfa,$(CLASS_LEVEL)),build,build/$(CLASS_LEVEL))
+CLASS_OUT ?= $(SIGNOFF_OUT)/classes-$(CLASS_LEVEL)
+path-classes:
+	@mkdir -p $(CLASS_OUT)
+	@for mode in func bist; do \
+	  ODB_FILE=$(CLASS_ODB) CLASS_DIR=$(CLASS_OUT) CLASS_MODE=$$mode $(OWN_SESSION) $(LAYOUT_TCL) scripts/path_classes.tcl \
+	    > $(CLASS_OUT)/classes_$$mode.log 2>&1 || { grep "^CLASS" $(CLASS_OUT)/classes_$$mode.log || tail $(CLASS_OUT)/classes_$$mode.log; exit 1; }; \
+	  grep "^CLASS" $(CLASS_OUT)/classes_$$mode.log; \
+	done
+
 # Hold cells of a layout by path class, and the clock skew, leaf and distance
 # of each scan hop at FF, for the run records
 HOLD_DEF ?= $(BUILD)/final/lorca_dfa.def
@@ -771,6 +826,23 @@ hold-report:
 	HOLD_DEF=$(HOLD_DEF) HOLD_CHAINS=$(SCAN_CHAINS) HOLD_OUT=$(HOLD_OUT) openroad -exit -no_splash -no_init -threads 4 \
 	  scripts/hold_report.tcl > $(HOLD_OUT)/hold_report.log 2>&1 || { grep "^ERROR" $(HOLD_OUT)/hold_report.log || tail $(HOLD_OUT)/hold_report.log; exit 1; }
 	@grep "^HOLD" $(HOLD_OUT)/hold_report.log
+
+# The level's constraints and limits on another level's final layout, for
+# timing alone: make lorca_dfa4_1g25-retime RETIME_LEVEL=lorca_dfa4 times the
+# four-lane 1.0 GHz layout at the grade's clock, with sign-off's corners,
+# derates and extracted wires.
+RETIME_LEVEL ?= lorca_dfa4
+RETIME_CONFIG = $(SIGNOFF_OUT)/$(LEVEL)_on_$(RETIME_LEVEL).toml
+retime:
+	mkdir -p $(SIGNOFF_OUT)
+	sed 's#build/$(LEVEL)/#build/$(RETIME_LEVEL)/#' $(SIGNOFF_CONFIG) > $(RETIME_CONFIG)
+	$(SIGNOFF) run $(RETIME_CONFIG) --only slack,exceptions --out $(SIGNOFF_OUT)/retime-$(RETIME_LEVEL); true
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/retime-$(RETIME_LEVEL) --output $(SIGNOFF_OUT)/retime-$(RETIME_LEVEL)/worst_paths.rst
+	mkdir -p $(SIGNOFF_OUT)/retime-$(RETIME_LEVEL)/crossings
+	ODB_FILE=build/$(RETIME_LEVEL)/flow/final/lorca_dfa.odb CROSSING_DIR=$(SIGNOFF_OUT)/retime-$(RETIME_LEVEL)/crossings \
+	  $(OWN_SESSION) $(LAYOUT_TCL) scripts/crossing_slack.tcl > $(SIGNOFF_OUT)/retime-$(RETIME_LEVEL)/crossings/crossings.log 2>&1 || \
+	  { tail $(SIGNOFF_OUT)/retime-$(RETIME_LEVEL)/crossings/crossings.log; exit 1; }
+	@grep "^CROSSING" $(SIGNOFF_OUT)/retime-$(RETIME_LEVEL)/crossings/crossings.log
 
 # Power of the signed-off layout by group, from the sign-off's power report
 power-breakdown:
@@ -795,6 +867,7 @@ ci:
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
 	$(if $(filter lorca_dfa,$(LEVEL)),$(MAKE) --no-print-directory check-floorplan-fault spares-fault)
+	$(if $(filter lorca_dfa4_1g25,$(LEVEL)),$(MAKE) --no-print-directory scan-start-fault)
 	$(MAKE) --no-print-directory spares SPARE_STAGE=place
 	ODB_FILE=$(BUILD)/place/lorca_dfa.odb NETLIST_FILE=$(PLACE_NETLIST) NETLIST_REMOVE_CELLS=TAPCELL_ASAP7_75t_R \
 	  $(LAYOUT_TCL) flow/write_netlist.tcl > $(BUILD)/place/write_netlist.log 2>&1 || { tail $(BUILD)/place/write_netlist.log; exit 1; }
@@ -809,3 +882,9 @@ ci:
 # lorca_dfa4-place, lorca_dfa4-signoff, lorca_dfa4-handoff or lorca_dfa4-ci.
 lorca_dfa4-%:
 	@$(MAKE) --no-print-directory LEVEL=lorca_dfa4 $*
+
+# THE 1.25 GHZ GRADE
+# make lorca_dfa4_1g25-TARGET runs TARGET for the four-lane block's 1.25 GHz
+# grade, such as lorca_dfa4_1g25-signoff or lorca_dfa4_1g25-handoff.
+lorca_dfa4_1g25-%:
+	@$(MAKE) --no-print-directory LEVEL=lorca_dfa4_1g25 $*

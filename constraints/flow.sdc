@@ -1,7 +1,13 @@
 # Times in ps, loads in fF.
 
 # CLOCKS
-create_clock -name clk -period 1000 -waveform {0 500} [get_ports clk]
+# clk_period is the mission clock's period: 1000 ps unless a level's own
+# constraints set it before reading these.
+if {![info exists clk_period]} {
+  set clk_period 1000
+}
+set clk_half [expr {$clk_period / 2}]
+create_clock -name clk -period $clk_period -waveform [list 0 $clk_half] [get_ports clk]
 create_clock -name pclk -period 10000 -waveform {0 5000} [get_ports pclk]
 
 # TEST CLOCK MUX
@@ -97,9 +103,9 @@ if {$tree_built} {
 # BIST, scan mode and scan data, north edge, at half the period
 set test_in [get_ports {bist_start scan_mode scan_in*}]
 set test_out [get_ports {bist_done bist_pass scan_out*}]
-set_input_delay {*}$clk_outside -max 500 $test_in
+set_input_delay {*}$clk_outside -max $clk_half $test_in
 set_input_delay {*}$clk_outside -min 0 $test_in
-set_output_delay {*}$clk_outside -max 500 $test_out
+set_output_delay {*}$clk_outside -max $clk_half $test_out
 set_output_delay {*}$clk_outside -min 0 $test_out
 
 # Scan enable and core reset, north edge, at half the shift period
@@ -112,8 +118,8 @@ set_input_delay {*}$clk_outside -min 0 $scan_controls
 # it are held stable until the other side has seen the request or the
 # acknowledge. A bound of one clk period keeps the skew between them small, and
 # the asynchronous clocks give no hold relation.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks $apb_mission_clock]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks $apb_mission_clock] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks $apb_mission_clock]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks $apb_mission_clock] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks $apb_mission_clock]
 set_false_path -hold -from [get_clocks $apb_mission_clock] -to [get_clocks clk]
 

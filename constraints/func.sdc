@@ -1,7 +1,13 @@
 # Times in ps, loads in fF.
 
 # CLOCKS
-create_clock -name clk -period 1000 -waveform {0 500} [get_ports clk]
+# clk_period is the mission clock's period: 1000 ps unless a level's own
+# constraints set it before reading these.
+if {![info exists clk_period]} {
+  set clk_period 1000
+}
+set clk_half [expr {$clk_period / 2}]
+create_clock -name clk -period $clk_period -waveform [list 0 $clk_half] [get_ports clk]
 create_clock -name pclk -period 10000 -waveform {0 5000} [get_ports pclk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -64,9 +70,9 @@ set_input_delay {*}$pclk_outside -min 0 [get_ports presetn]
 # BIST, scan and core reset, north edge, at half the period
 set test_in [get_ports {bist_start scan_en scan_mode scan_in* rst_n}]
 set test_out [get_ports {bist_done bist_pass scan_out*}]
-set_input_delay {*}$clk_outside -max 500 $test_in
+set_input_delay {*}$clk_outside -max $clk_half $test_in
 set_input_delay {*}$clk_outside -min 0 $test_in
-set_output_delay {*}$clk_outside -max 500 $test_out
+set_output_delay {*}$clk_outside -max $clk_half $test_out
 set_output_delay {*}$clk_outside -min 0 $test_out
 
 # CLOCK CROSSINGS
@@ -74,8 +80,8 @@ set_output_delay {*}$clk_outside -min 0 $test_out
 # it are held stable until the other side has seen the request or the
 # acknowledge. A bound of one clk period keeps the skew between them small, and
 # the asynchronous clocks give no hold relation.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 

@@ -32,8 +32,10 @@ file delete $::env(REPORT_DIR)/lorca_dfa_$mode.spef
 if {$tree} {
   wires $parasitics
 }
-puts "TIMING: reading constraints/$mode.sdc"
-read_sdc constraints/$mode.sdc
+# SDC_DIR holds the level's constraints by mode.
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+puts "TIMING: reading $sdc_dir/$mode.sdc"
+read_sdc $sdc_dir/$mode.sdc
 puts "TIMING: constraints read"
 if {$tree} {
   set_propagated_clock [all_clocks]

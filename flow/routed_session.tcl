@@ -18,7 +18,7 @@ proc extract_wires {spef} {
     read_spef -corner $corner $spef
   }
   if {!$::constraints_read} {
-    read_sdc constraints/flow.sdc
+    read_sdc [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/flow.sdc
     set_propagated_clock [all_clocks]
     foreach corner {slow fast} {
       read_spef -corner $corner $spef

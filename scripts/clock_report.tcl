@@ -32,7 +32,7 @@ set spef [file rootname $::env(CLOCK_DEF)]_${mode}_$corner.spef
 file delete $spef
 wires
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/$mode.sdc
 set_propagated_clock [all_clocks]
 wires
 report_checks -path_delay max -format end > /dev/null

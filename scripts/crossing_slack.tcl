@@ -9,7 +9,7 @@ write_spef $::env(CROSSING_DIR)/crossings.spef
 # clock arrival on them, and again behind them.
 read_spef $::env(CROSSING_DIR)/crossings.spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(CROSSING_DIR)/crossings.spef
 

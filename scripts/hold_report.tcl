@@ -37,7 +37,11 @@ set mode func
 if {[info exists ::env(HOLD_MODE)] && $::env(HOLD_MODE) ne ""} {
   set mode $::env(HOLD_MODE)
 }
-set sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
+set sdc_dir [file join [file dirname [info script]] .. constraints]
+if {[info exists ::env(SDC_DIR)]} {
+  set sdc_dir $::env(SDC_DIR)
+}
+set sdc [file join $sdc_dir $mode.sdc]
 if {![file readable $sdc]} {
   fail "mode $mode has no constraints at $sdc"
 }
