@@ -348,7 +348,7 @@ module match_engine #(
   logic [2:0]    list_slot;
   logic          list_move;
 
-  assign list_move = PORT_SKID ? (list_valid & ~back2_valid) : (list_valid & (~back_valid | take));
+  assign list_move = PORT_SKID ? (list_valid & ~(back_valid & back2_valid)) : (list_valid & (~back_valid | take));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -369,6 +369,13 @@ module match_engine #(
   end
 
   // OUTPUT BUFFER
+  // Without PORT_SKID: the front entry drives the port and the back entry
+  // waits behind it. With PORT_SKID the front entry drives the port and a
+  // ring of two entries (the back entry and the skid entry) waits behind it:
+  // a report from the list register is written into the ring's free entry
+  // whenever it moves, and goes on to the front only by the ring's registered
+  // state, so the port's ready reaches the front entry, the ring's valid
+  // bits and its pointers alone.
   logic [MW-1:0] front_report;
   logic [2:0]    front_lane;
   logic [2:0]    front_slot;
@@ -377,8 +384,29 @@ module match_engine #(
   logic [2:0]    back_slot;
   logic          front_load;
   logic          back_load;
+  logic [MW-1:0] back2_report;
+  logic [2:0]    back2_lane;
+  logic [2:0]    back2_slot;
+  logic          ring_write;     // the ring's write pointer: 0 back, 1 skid
+  logic          ring_read;      // the ring's read pointer
+  logic          ring_empty;
+  logic          front_free;
+  logic          ring_pop;       // the ring's oldest report goes to the front
+  logic          ring_push;      // the list register's report stays in the ring
+  logic [MW-1:0] ring_report;
+  logic [2:0]    ring_lane;
+  logic [2:0]    ring_slot;
 
-  assign front_load = (~front_valid | take) & (back_valid | list_move);
+  assign ring_empty = ~back_valid & ~back2_valid;
+  assign front_free = ~front_valid | take;
+  assign ring_pop = front_free & ~ring_empty;
+  assign ring_push = list_move & ~(front_free & ring_empty);
+  assign ring_report = ring_read ? back2_report : back_report;
+  assign ring_lane = ring_read ? back2_lane : back_lane;
+  assign ring_slot = ring_read ? back2_slot : back_slot;
+
+  assign front_load = PORT_SKID ? (front_free & (~ring_empty | list_move))
+                                : ((~front_valid | take) & (back_valid | list_move));
   assign back_load = list_move & front_valid & ~take & ~back_valid;
 
   always_ff @(posedge clk) begin
@@ -389,61 +417,72 @@ module match_engine #(
     end else begin
       if (front_load) begin
         front_valid <= 1'b1;
-        front_report <= back_valid ? back_report : list_report;
+        front_report <= PORT_SKID ? (ring_empty ? list_report : ring_report)
+                                  : (back_valid ? back_report : list_report);
       end else if (take) begin
         front_valid <= 1'b0;
       end
-      if (back_load) begin
+      if (PORT_SKID) begin
+        if (ring_push && !ring_write) begin
+          back_valid <= 1'b1;
+        end else if (ring_pop && !ring_read) begin
+          back_valid <= 1'b0;
+        end
+      end else if (back_load) begin
         back_valid <= 1'b1;
       end else if (take && back_valid) begin
-        back_valid <= PORT_SKID ? (back2_valid | list_move) : list_move;
+        back_valid <= list_move;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (front_load) begin
-      front_lane <= back_valid ? back_lane : list_lane;
-      front_slot <= back_valid ? back_slot : list_slot;
+      front_lane <= PORT_SKID ? (ring_empty ? list_lane : ring_lane)
+                              : (back_valid ? back_lane : list_lane);
+      front_slot <= PORT_SKID ? (ring_empty ? list_slot : ring_slot)
+                              : (back_valid ? back_slot : list_slot);
     end
-    if (PORT_SKID ? (take && back2_valid) : 1'b0) begin
-      back_report <= back2_report;
-      back_lane <= back2_lane;
-      back_slot <= back2_slot;
-    end else if (back_load || (take && back_valid && list_move)) begin
+    if (PORT_SKID ? (list_move && !ring_write) : (back_load || (take && back_valid && list_move))) begin
       back_report <= list_report;
       back_lane <= list_lane;
       back_slot <= list_slot;
     end
   end
 
-  // SKID ENTRY
-  // Behind the back entry; it moves up as the front entry leaves.
-  logic [MW-1:0] back2_report;
-  logic [2:0]    back2_lane;
-  logic [2:0]    back2_slot;
-
+  // SKID ENTRY AND RING POINTERS
   if (PORT_SKID) begin : gen_skid
     logic          valid_q;
     logic [MW-1:0] report_q;
     logic [2:0]    lane_q;
     logic [2:0]    slot_q;
-    logic          load;
-
-    assign load = list_move & front_valid & ~take & back_valid & ~valid_q;
+    logic          write_q;
+    logic          read_q;
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
         valid_q <= 1'b0;
-      end else if (load) begin
-        valid_q <= 1'b1;
-      end else if (take) begin
-        valid_q <= 1'b0;
+        write_q <= 1'b0;
+        read_q <= 1'b0;
+      end else begin
+        if (ring_push && ring_write) begin
+          valid_q <= 1'b1;
+        end else if (ring_pop && ring_read) begin
+          valid_q <= 1'b0;
+        end
+        if (ring_push) begin
+          write_q <= ~write_q;
+        end
+        if (ring_pop) begin
+          read_q <= ~read_q;
+        end
       end
     end
 
+    // Written whenever a report moves with the pointer on this entry; it
+    // counts only if the report stays in the ring.
     always_ff @(posedge clk) begin
-      if (load) begin
+      if (list_move && ring_write) begin
         report_q <= list_report;
         lane_q <= list_lane;
         slot_q <= list_slot;
@@ -454,11 +493,15 @@ module match_engine #(
     assign back2_report = report_q;
     assign back2_lane = lane_q;
     assign back2_slot = slot_q;
+    assign ring_write = write_q;
+    assign ring_read = read_q;
   end else begin : gen_no_skid
     assign back2_valid = 1'b0;
     assign back2_report = '0;
     assign back2_lane = '0;
     assign back2_slot = '0;
+    assign ring_write = 1'b0;
+    assign ring_read = 1'b0;
   end
 
   assign m_match_valid = front_valid;
