@@ -133,9 +133,12 @@ if {[info exists ::env(PORT_REGISTER_REGIONS)] && $::env(PORT_REGISTER_REGIONS) 
   set data_bits [llength [lmap bterm [$block getBTerms] {expr {[string match {m_result_data*} [$bterm getName]] ? 1 : [continue]}}]]
   set per_lane [expr {$data_bits / $lanes + 2}]
   set pitch [expr {($high - $low) / ($lanes * $per_lane)}]
+  # Neighbouring regions meet without overlap: a cell of one link's group
+  # inside another link's region breaks the placement check. The outer ends
+  # reach the core's south edge and the match-list column.
   for {set lane 0} {$lane < $lanes} {incr lane} {
-    set y0 [expr {max($core_lly, $low + $lane * $per_lane * $pitch - 0.5)}]
-    set y1 [expr {min($list_bottom, $low + ($lane + 1) * $per_lane * $pitch + 0.5)}]
+    set y0 [expr {$lane == 0 ? $core_lly : $low + $lane * $per_lane * $pitch}]
+    set y1 [expr {$lane == $lanes - 1 ? $list_bottom : $low + ($lane + 1) * $per_lane * $pitch}]
     set x0 [expr {$core_urx - $width}]
     set name PORT_REGISTERS_$lane
     set db_region [odb::dbRegion_create $block $name]
