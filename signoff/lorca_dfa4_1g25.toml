@@ -74,4 +74,4 @@ reason = "held from before the acknowledge rises until the request falls, and ta
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,period_ns=0.8"
