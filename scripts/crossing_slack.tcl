@@ -42,31 +42,13 @@ set groups [list \
 ]
 
 # WORST PATH OF EACH GROUP
-set failures 0
-foreach {name from to} $groups {
-  if {[llength $from] == 0 || [llength $to] == 0} {
-    puts "CROSSING FAIL: $name matches no pins"
-    incr failures
-    continue
-  }
-  set options {}
-  if {$from ne "any"} {
-    lappend options -from $from
-  }
-  if {$to ne "any"} {
-    lappend options -to $to
-  }
-  set paths [find_timing_paths {*}$options -path_delay max -scene slow -group_path_count 1 -sort_by_slack]
-  if {[llength $paths] == 0} {
-    puts "CROSSING FAIL: $name has no timed path"
-    incr failures
-    continue
-  }
-  set path [lindex $paths 0]
+source [file join [file dirname [info script]] path_groups.tcl]
+proc crossing_line {name path} {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
-  puts [format "CROSSING %-40s slack %7.1f ps  %s -> %s" $name [get_property $path slack] $start $end]
+  format "%-40s slack %7.1f ps  %s -> %s" $name [get_property $path slack] $start $end
 }
+set failures [worst_paths $groups CROSSING crossing_line]
 if {$failures} {
   puts "CROSSING REPORT FAIL: $failures groups not timed"
   exit 1

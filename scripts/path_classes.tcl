@@ -62,10 +62,10 @@ set classes [list \
   "control registers to the lanes and engine" [clocked {u_ctrl_regs\.}] [data "${lane}|u_match_engine\\."] \
   "BIST controller" [clocked {u_mbist\.}] any \
   "BIST collars" [clocked {.*\.u_collar\.}] any \
-  "clk to pclk crossing" [clocked {u_apb_bridge\.(ack|ack_rdata|ack_error|core_reset_flag)}] any \
+  "clk to pclk crossing" [clocked {u_apb_bridge\.(ack|ack_rdata|ack_error|core_reset_flag)}] [data {u_apb_slave\.}] \
   "pclk to clk crossing" [clocked {u_apb_slave\.req}] [data {u_apb_bridge\.}] \
   "scan inputs to scan data pins" [get_ports scan_in*] any \
-  "scan data pins of registers" any [get_pins -quiet -hierarchical */SI] \
+  "scan hops between registers" [all_registers -clock_pins] [get_pins -quiet -hierarchical */SI] \
 ]
 
 # FIGURES OF A PATH
@@ -126,32 +126,13 @@ proc path_figures {path_end} {
 }
 
 # WORST PATH OF EACH CLASS
-set failures 0
-foreach {name from to} $classes {
-  if {[llength $from] == 0 || [llength $to] == 0} {
-    puts "CLASS FAIL: $name matches no pins"
-    incr failures
-    continue
-  }
-  set options {}
-  if {$from ne "any"} {
-    lappend options -from $from
-  }
-  if {$to ne "any"} {
-    lappend options -to $to
-  }
-  set paths [find_timing_paths {*}$options -path_delay max -scene slow -group_path_count 1 -sort_by_slack]
-  if {[llength $paths] == 0} {
-    puts "CLASS FAIL: $name has no timed path"
-    incr failures
-    continue
-  }
-  set path [lindex $paths 0]
+source [file join [file dirname [info script]] path_groups.tcl]
+proc class_line {name path} {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
-  puts [format "CLASS %-5s %-42s slack %7.1f ps  %s  %s -> %s" $mode $name [get_property $path slack] \
-    [path_figures $path] $start $end]
+  format "%-5s %-42s slack %7.1f ps  %s  %s -> %s" $::mode $name [get_property $path slack] [path_figures $path] $start $end
 }
+set failures [worst_paths $classes CLASS class_line]
 if {$failures} {
   puts "CLASS REPORT FAIL: $failures classes not timed"
   exit 1
