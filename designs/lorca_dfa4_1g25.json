@@ -92,7 +92,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/flow.sdc"
+      "constraints/lorca_dfa4_1g25/flow.sdc"
     ]
   },
   "goal": {
