@@ -443,6 +443,77 @@ or claim was wrong), risk (a case that the section left unjudged) and note.
        check; floorplan check at every stage and ``make
        check-floorplan-fault`` in CI
 
+1.25 GHz grade review
+---------------------
+
+The plan of the 1.25 GHz grade (the plan's 1.25 GHz section) was reviewed
+against the grade's limits with release 1.3's four-lane layout timed at
+800 ps (``runs/grade-1g25-base.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F21
+     - A scan input into the APB domain fails the crossing bound in func and
+       bist: ``scan_in[0]`` is timed on ``clk`` at 400 ps and feeds the scan
+       data pin of ``u_apb_slave.req_addr[13]``, a ``pclk`` register, under
+       the bound of one ``clk`` period. It was the four-lane worst func path
+       at 1.0 GHz (+60 ps) and misses by 32.5 ps at 800 ps.
+     - error
+     - Every chain starts and ends on a ``clk`` register beside its scan
+       pins (flow setting ``SCAN_START_ON_CLK``); the chain order behind the
+       tree keeps both ends.
+     - The floorplan check at every stage ("every chain starts on a clk
+       register"), seen to fail on release 1.3's four-lane layout (``make
+       lorca_dfa4_1g25-scan-start-fault`` in CI); the sign-off's slack
+       check, and ``make path-classes`` (scan inputs to scan data pins)
+   * - F22
+     - The port latency has no spare cycle: a result shows in cycle 11, and
+       an extra binding or ready stage would give 12. A registered ready that
+       added a register in front of the head would add a cycle, or lose or
+       repeat a word when the ready falls.
+     - error
+     - No stage is added. The head stays the port register, with a skid
+       entry beside it that takes the word in flight when the head is held;
+       the FIFO feeds the pair by registered state alone. The match engine's
+       output buffer grows to three entries, so the read issue no longer
+       waits on the ready and reports keep one a cycle. Both credit loops
+       are counted again (the plan's 1.25 GHz section): 11 cycles with 12
+       result credits, 14 with 15 match credits, as before.
+     - ``test=latency`` (11 cycles on every lane), ``test=workload`` and
+       ``test=rates`` (4.000 bytes a cycle), ``test=streams`` and the random
+       tests (every result and report checked under egress backpressure,
+       none lost or repeated), the accept-all figure (one report a cycle), on
+       the RTL and on the placed netlist's equivalence with it
+   * - F23
+     - The IR limit at the M9 pins hides the block's share of the drop from
+       the bumps: at 1.25 times the macro current, 35 um bumps give about
+       2.3% against the block's 2% share in the integration notes.
+     - risk
+     - The bump study states the pitch that the parent must give (the
+       integration notes' 1.25 GHz section); the grid inside the outline
+       stays the four-lane one.
+     - ``make lorca_dfa4_1g25-ir-bumps`` at 50 um, 35 um and the pitch that
+       meets 2%
+   * - F24
+     - Found behind the tree of the grade's first layouts, not by the
+       review: with the skid entries in, placement still kept lane 0's
+       result FIFO, its head included, beside lane 0, 200 um from its pins,
+       and ``m_result_ready[0]`` missed its head by 118 ps.
+     - error
+     - Each link's head, skid and transfer registers stand in a region at
+       the east edge over the link's pins (flow setting
+       ``PORT_REGISTER_REGIONS``); the FIFO body and the mid-die register
+       stay free, so lane 0's crossing lies on stages with a cycle each.
+     - The sign-off's slack check; ``make path-classes`` (``m_result_ready``
+       and FIFO head to the result ports)
+
 Changes after review
 --------------------
 
@@ -489,6 +560,11 @@ Changes after review
      - F16: an APB interconnect that drops PSLVERR leaves software no sign
        of a rejected rule command; the base carries spares for this and
        later fixes.
+   * - The 1.25 GHz grade, ``lorca_dfa4_1g25``: skid entries at the east
+       ports (define ``LORCA_PORT_SKID``), chains that start on a ``clk``
+       register and port register regions, all set by the level alone.
+     - F21, F22 and F24; the 1.0 GHz levels keep their netlists and
+       layouts.
    * - Release 1.3: both levels laid out again from the revision-1 RTL, with
        the spares, the hold fixes of F18 and the result FIFO's entry gates.
      - F18 and F19: hold at FF of at least 10 ps in every mode, with cell

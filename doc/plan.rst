@@ -912,6 +912,144 @@ Setup keeps the same margin against sign-off. The repair aims at 60 ps at
 three lanes, release 1.1's +55.6 ps and the 5 ps that sign-off reads below
 the flow, and at 40 ps at four lanes, against +33.6 ps.
 
+1.25 GHz grade
+--------------
+
+``lorca_dfa4_1g25`` is the four-lane block at ``clk`` = 800 ps in func and
+bist (40 Gb/s at 4 bytes a cycle with 24 streams), a drop-in for
+``lorca_dfa4``: the same function and register map (revision 1), the same
+cycle counts (state loop 6, port latency 11 at an idle lane, compare,
+priority select and next-state mux in one cycle), and the same outline,
+die, core, pins and pin order. Scan shift stays at 5 ns and ``pclk`` at
+10 ns. The port budgets keep their time (ingress 450 ps, egress 500 ps, APB
+4 ns), so inside the block the ingress ports keep 800 - 450 - 30 = 320 ps
+and the egress ports 270 ps, against 520 and 470 ps at 1.0 GHz; the test
+ports keep half the period, and the crossing bound is one ``clk`` period.
+
+Where 0.8 ns fails
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3's four-lane layout, timed at 800 ps with sign-off's corners,
+derates and extracted wires, misses setup at SS by 132.3 ps in func and
+105.5 ps in bist, on 965 endpoints (``runs/grade-1g25-base.rst``, which
+gives the worst path of every class with its cause). In order of the miss:
+
+- ``m_match_ready`` -131.5 ps: the ready reaches the read issue and the
+  match-list macros' enables, 50 ps of macro setup behind 11 cells.
+- ``m_result_ready`` -109.2 ps and the FIFO heads to the result ports
+  -61.4 ps: the ready reaches the FIFO's pop, pointer and count logic, and
+  lane 0's to lane 2's FIFOs sit beside their lanes, up to 200 um from their
+  pins, so the port paths cross the die.
+- Ingress -103.5 ps (``s_axis_tkeep`` into the registered ready), ingress
+  buffer -65.5, binding -59.3, delivery register -64.6, delivery into the
+  lanes -39.2 ps: logic depth of 9 to 26 cells in the dispatcher.
+- The loop: ADDR -102.6, NODE -24.7, TREE -64.8, LEAF -46.7, MATCH -54.6 ps;
+  WRITE +15.3 ps. Logic depth (13 to 19 cells) and the macros' 50 ps setup
+  and 240 ps read; no wire longer than a lane's channel.
+- BIST: the select's fanout to every wrapper's input mux -38.4 ps, a
+  collar's compare behind a macro read -43.2 ps.
+- A scan input into the APB domain -32.5 ps against the crossing bound.
+- The crossings keep over 400 ps; the result's way from the lane to the
+  FIFO keeps 74 to 500 ps a stage.
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+A register-to-register stage has 800 ps less 30 ps of uncertainty, about
+20 ps of setup and up to 40 ps of skew: about 710 ps. A stage that starts at
+a macro spends 240 ps on the read (derated), and one that ends at a macro 50
+ps on its setup. The port budgets leave 320 ps (ingress) and 270 ps
+(egress) inside the block, which hold one gate level, a buffer tree and a
+register's setup beside the pins, and no crossing of the die.
+
+==========================================  ==========  ==================================
+Stage or class                              Budget ps   What must change
+==========================================  ==========  ==================================
+Ingress port to its register                320         nothing in the RTL: repair at the
+                                                        800 ps target
+``s_axis_tready`` from its register         320         nothing (+43.4 ps already)
+Ingress buffer, binding, delivery           710         repair at the 800 ps target
+Delivery into the lanes                     710         repair of the crossing's buffers
+ADDR, TREE (into macros)                    660         repair at the 800 ps target
+NODE, LEAF, collars (from macros)           470         repair at the 800 ps target
+MATCH, WRITE                                710         repair at the 800 ps target
+Lane to mid-die register, on to the FIFO    710 each    nothing: lane 0's crossing fits
+                                                        (+500 and +192 ps at 800 ps)
+``m_result_ready`` to its registers         270         the ready reaches only the port
+                                                        register and a skid entry, which
+                                                        stand beside the link's pins
+FIFO head to the result ports               270         the head beside its pins
+``m_match_ready`` to its registers          270         the ready reaches only the output
+                                                        buffer: no macro, no queue
+Match engine to the match port              270         repair of the pin fanout
+BIST select to the wrappers                 660         repair at the 800 ps target
+Scan input to the first flop                400         every chain starts and ends on a
+                                                        ``clk`` register
+``clk``/``pclk`` crossings                  800         nothing (over 400 ps to spare)
+==========================================  ==========  ==================================
+
+What changed
+~~~~~~~~~~~~
+
+- **Skid entries at the east ports** (RTL, define ``LORCA_PORT_SKID`` = 1,
+  which only this level's design description sets; the 1.0 GHz levels'
+  netlists stay byte-equal). Worst paths: ``m_match_ready`` to the
+  match-list macros' ``ce_in`` and ``m_result_ready[2]`` to lane 2's FIFO
+  count. Each result link keeps its head register as the port register,
+  with one skid entry beside it. The FIFO moves a result into that stage
+  whenever the skid entry is free, by registered state alone; the result
+  goes to the head if the head is free or leaving, else to the skid entry,
+  and the head takes the skid entry first. The ready now reaches only the
+  head's enable, the skid entry's valid bit and the transfer flag. A result
+  still reaches the head in the cycle after the mid-die register, so the
+  port latency stays 11 cycles, and the stage holds 13 results against the
+  12 credits. The match engine's output buffer grows from two entries to
+  three: the port register and a ring of two behind it, into whose free
+  entry a report from the list register is written whenever it moves, and
+  from which the port register loads by the ring's registered state. A
+  list read is issued while fewer than four reports are held, whether or
+  not one leaves: three in flight (read, list register, port register)
+  keep one report a cycle, and a fourth always finds a ring entry. The
+  ready then reaches the port register, the ring's valid bits and its
+  pointers, no longer the read issue, the queues, the macro enables or the
+  ring's data.
+- **Credit loops counted again.** Results: a byte takes a credit at ADDR
+  and it returns two cycles after its result leaves the port; the port
+  register is unchanged, so the round trip stays 11 cycles and 12 credits
+  keep one result a cycle. Match reports: with the ready high the read is
+  issued in the same cycles as before (three held, none over), so the round
+  trip stays 14 cycles and 15 credits keep one accepting byte a cycle. The
+  bench measures both (4.000 bytes a cycle, one report a cycle with every
+  byte accepting).
+- **Port register regions** (flow setting ``PORT_REGISTER_REGIONS`` = 6 um):
+  each result link's head, skid and transfer registers are held in a
+  region at the east core edge over the span of the link's own pins. With
+  the skid entries alone, placement still kept lane 0's FIFO beside lane 0
+  and the ready missed by 118 ps behind the tree; with the regions the
+  whole layout was -3.9 ps behind the tree. Lane 0's crossing now lies on
+  the lane to mid-die and mid-die to FIFO stages, a cycle each.
+- **Chains start on a** ``clk`` **register** (flow setting
+  ``SCAN_START_ON_CLK`` = 1): as chains already end on one, the flop nearest
+  each chain's start that is not on the APB clock moves to the start. The
+  floorplan check fails on a chain that starts on an APB register, and on
+  release 1.3's four-lane layout, whose chain 0 starts on
+  ``u_apb_slave.req_addr[13]``.
+- Synthesis and every repair aim at 800 ps. The loop, dispatcher and BIST
+  paths need no RTL change: each missed at 1.0 GHz's repair target only.
+
+No exception is added beyond those of the 1.0 GHz levels, and no port
+budget moves.
+
+Supply
+~~~~~~
+
+The macros' power scales with the access rate (3.75 mW for each 256x128
+macro, 1.875 mW for every other), and the grid is the four-lane one. The
+IR limit at the M9 pins is 3%; the block's share of the drop from the bumps
+in the integration notes is 2%. ``make lorca_dfa4_1g25-ir-bumps`` gives the
+drop at 50 um, 35 um and at the pitch that meets 2%, which the parent must
+give (the integration notes, section "1.25 GHz grade").
+
 Metal-only change
 -----------------
 

@@ -55,3 +55,31 @@ lorca_dfa4,setup_slack_ns,0.060045
 lorca_dfa4,synth_cells,53554
 lorca_dfa4,timed_endpoints,119070
 lorca_dfa4,wire_length_um,606589
+lorca_dfa4_1g25,bench_accept_all_bytes_per_cycle,1
+lorca_dfa4_1g25,bench_accept_all_reports_per_cycle,1
+lorca_dfa4_1g25,bench_burst_bytes_per_cycle,0.1667
+lorca_dfa4_1g25,bench_bytes_per_cycle,4
+lorca_dfa4_1g25,bench_cycles,1686
+lorca_dfa4_1g25,bench_lanes,4
+lorca_dfa4_1g25,bench_open64_bytes_per_cycle,4
+lorca_dfa4_1g25,bench_port_latency_cycles,11
+lorca_dfa4_1g25,bench_stalled_ahead_latency_cycles,11
+lorca_dfa4_1g25,bench_state_loop_cycles,6
+lorca_dfa4_1g25,bench_waiting_stream_cycles,84
+lorca_dfa4_1g25,bench_waiting_stream_passed,9
+lorca_dfa4_1g25,bench_window_from_ns,54335.6
+lorca_dfa4_1g25,bench_window_to_ns,55684.4
+lorca_dfa4_1g25,bytes_per_lane_cycle,1
+lorca_dfa4_1g25,cell_area_um2,10577.4
+lorca_dfa4_1g25,core_area_um2,34628.1
+lorca_dfa4_1g25,die_area_um2,36301.2
+lorca_dfa4_1g25,excepted_endpoints,420
+lorca_dfa4_1g25,exceptions,8
+lorca_dfa4_1g25,hold_slack_ns,0.012853
+lorca_dfa4_1g25,max_delays_ns,0.8
+lorca_dfa4_1g25,period_ns,0.8
+lorca_dfa4_1g25,power_mw,129.371
+lorca_dfa4_1g25,setup_slack_ns,0.011721
+lorca_dfa4_1g25,synth_cells,55259
+lorca_dfa4_1g25,timed_endpoints,120990
+lorca_dfa4_1g25,wire_length_um,596250
