@@ -676,3 +676,141 @@ the parent's figure is the safer one. Hold figures agree within 15 ps, and
 the parent should keep a hold margin of its own at the block's pins.
 ``make lorca_dfa4-handoff-fault`` fails each check on its broken input, as at
 three lanes.
+
+1.25 GHz grade
+--------------
+
+``lorca_dfa4_1g25`` is the four-lane block with ``clk`` at 800 ps: a drop-in
+for ``lorca_dfa4`` with the same function, register map (revision 1,
+``ID`` = ``0x1DFA0114``), ports, cycle counts, outline, pins and pin order,
+built by ``make lorca_dfa4_1g25-TARGET`` into ``build/lorca_dfa4_1g25/``;
+``make lorca_dfa4_1g25-handoff`` writes the same views as the four-lane
+level's into ``build/lorca_dfa4_1g25/handoff/``, the timing models at SS,
+TT and FF from the grade's constraints at 800 ps. Everything in the
+four-lane section holds for it except what this section gives. The figures
+come from the layout of release 1.4, its sign-off with ``--record`` and the
+hand-off in a working tree at commit ``e9aa82e`` (``runs/release-1.4.rst``).
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ===============================================
+Item                               1.25 GHz grade
+=================================  ===============================================
+``clk``                            800 ps in func and bist (1.25 GHz), 5 ns in
+                                   scan shift; setup uncertainty 30 ps, hold 10 ps
+``pclk``                           10 ns, asynchronous to ``clk``
+Ingress ``s_axis_*``               450 ps in and out, as at 1.0 GHz: 320 ps stay
+                                   inside the block
+Egress ``m_result_*``,             500 ps in and out, as at 1.0 GHz: 270 ps
+``m_match_*``                      stay inside the block
+APB                                4 ns in and out of ``pclk``
+``bist_*``, ``scan_mode``,         half the mode's period: 400 ps in func and
+``scan_in``, ``scan_out``          bist
+``scan_en``, ``rst_n``             2.5 ns, half the shift period
+Crossing bound                     one ``clk`` period, 800 ps
+=================================  ===============================================
+
+The tightest port paths at SS are ``m_result_ready[2]`` into lane 2's FIFO
+head, +11.7 ps (sign-off), and ``m_match_ready`` into the match engine's
+output buffer, +51.4 ps (``make lorca_dfa4_1g25-path-classes``). Each
+link's ready reaches only its port register, a skid entry beside it and the
+transfer flag, which stand in a region at the east edge over the link's
+pins; the parent's driver of a ready must meet the 500 ps budget at the pin.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's sign-off bench run, at 800 ps:
+
+=====================================  ===========================================
+Figure                                 Value
+=====================================  ===========================================
+Port latency at an idle lane           11 ``clk`` cycles on every lane (8.8 ns)
+Per-stream state loop                  6 cycles a byte
+Throughput                             4.000 bytes a cycle with 24 streams
+                                       interleaved at the port (40 Gb/s); 4.000
+                                       with 64 open tags
+Match reports                          1.000 a cycle with every byte accepting
+=====================================  ===========================================
+
+A word is never lost or repeated when a ready falls: the skid entry takes
+the word in flight, and the bench checks every result and report under
+egress backpressure.
+
+Scan
+~~~~
+
+Every chain starts and ends on a ``clk`` register, so in functional mode
+no ``scan_in`` or ``scan_out`` meets the APB domain (at four lanes, 1.0 GHz,
+chain 0 starts at an APB register). The 12 chains hold 1,365 or 1,366 flops
+(the skid entries and ring add 269 flops); a load takes 1,366 cycles at
+200 MHz, 6.83 us. ``BIST_FAIL`` and the macro places are as at four lanes.
+
+Supply
+~~~~~~
+
+The macros draw 1.25 times the four-lane current (3.75 mW for each
+256x128 macro, 1.875 mW for every other). The sign-off's IR analysis, every
+M9 pin at the supply: VDD 1.58% (11.1 mV), VSS 1.29% (9.05 mV). Fed from the
+bump array of the four-lane section (``make lorca_dfa4_1g25-ir-bumps
+BUMP_PITCH=...`` on the same layout):
+
+===========  ====================================  ====================================
+Bump pitch   VDD                                   VSS
+===========  ====================================  ====================================
+50 um        3.62% (25.3 mV), high match-list      4.42% (31.0 mV), low match-list
+             macro: fails                          macro: fails
+35 um        2.25% (15.7 mV), low match-list       2.27% (15.9 mV), lane 0 class macro
+             macro
+30 um        1.67% (11.7 mV), clock leaf buffer    1.67% (11.7 mV), clock leaf buffer
+===========  ====================================  ====================================
+
+The parent must feed each rail of the 1.25 GHz grade from bumps at 30 um or
+closer, or from a grid that contacts every M9 strap at least as densely: at
+35 um the block takes 2.27% of its 2% share (review finding F23), and at
+50 um more than the whole 3% budget. The grid inside the outline is the
+four-lane one; the macros' currents are scaled estimates.
+
+Parent trial
+~~~~~~~~~~~~
+
+The four-lane trial's parent, from the grade's views, timed at 800 ps: 42
+of 42 signal pins, both clocks and 38 of 38 supply straps on each block
+reached, no router violation left, and every trial pin timed through the
+models (func and shift at SS and FF). Times in ps after the clock edge at
+the block's clock pin:
+
+======  ====  ======================  ================  ======  ==========  ==========
+Mode    PVT   Pin                     Figure            Parent  Sign-off    Difference
+======  ====  ======================  ================  ======  ==========  ==========
+func    SS    ``s_axis_tkeep[7]``     latest arrival    781.8   802.4       -20.6
+func    SS    ``s_axis_tkeep[7]``     earliest change   157.7   146.6       +11.0
+func    SS    ``m_result_data[0]``    clock-to-out max  350.8   354.7       -3.9
+func    SS    ``m_result_data[0]``    clock-to-out min  335.4   374.5       -39.1
+func    SS    ``apb_psel``            latest arrival    9665.0  9677.9      -12.9
+func    SS    ``apb_paddr[0]``        earliest change   18.6    32.4 (e)    -13.8
+func    FF    ``s_axis_tkeep[7]``     latest arrival    785.7   807.7       -22.0
+func    FF    ``s_axis_tkeep[7]``     earliest change   103.7   103.9       -0.2
+func    FF    ``m_result_data[0]``    clock-to-out max  201.0   200.9       +0.1
+func    FF    ``m_result_data[0]``    clock-to-out min  194.4   215.7       -21.3
+func    FF    ``apb_psel``            latest arrival    9815.7  9820.5      -4.8
+func    FF    ``apb_paddr[0]``        earliest change   31.4    37.4 (e)    -6.0
+shift   SS    ``scan_en``             latest arrival    4622.2  4624.4      -2.2
+shift   SS    ``scan_en``             earliest change   153.4   153.9       -0.5
+shift   SS    ``scan_in[0]``          latest arrival    4996.2  5002.2      -6.0
+shift   SS    ``scan_in[0]``          earliest change   122.1   126.4       -4.3
+shift   SS    ``scan_out[0]``         clock-to-out max  404.0   390.3       +13.7
+shift   SS    ``scan_out[0]``         clock-to-out min  380.6   403.5       -22.9
+shift   FF    ``scan_en``             latest arrival    4790.7  4788.2      +2.4
+shift   FF    ``scan_en``             earliest change   94.5    93.0        +1.5
+shift   FF    ``scan_in[0]``          latest arrival    5011.7  5012.3      -0.6
+shift   FF    ``scan_in[0]``          earliest change   94.6    94.4        +0.2
+shift   FF    ``scan_out[0]``         clock-to-out max  226.2   217.8       +8.4
+shift   FF    ``scan_out[0]``         clock-to-out min  214.6   225.4       -10.7
+======  ====  ======================  ================  ======  ==========  ==========
+
+The clock-to-output figures have no reconvergence credit in the parent,
+and the differences have the causes given at three lanes. The fast model's
+clock-to-output of ``m_result_data[0]`` is 201 ps against 351 ps in the
+slow one, each written in a session of its own.

@@ -118,12 +118,13 @@ func   setup SS  23.0        ``m_result_ready[2]``                              
 func   hold FF   12.9        ``m_result_ready[1]``                                     ``u_result_egress.gen_lane[1].gen_skid.valid_q``
 func   hold FF   13.4        ``u_result_egress.gen_lane[0].head_data[10]``             ``u_result_egress.gen_lane[0].gen_skid.data_q[19]`` (SI)
 func   hold FF   13.5        ``gen_lane[2].u_lane.gen_slot[1].in_loop``                ``gen_lane[2].u_lane.gen_slot[3].state[4]``
-bist   setup SS  11.7, 20.5, 23.0, and hold FF 12.9, 13.4, 13.5: the same paths as func
 shift  setup SS  1670.8      ``rst_n``                                                 ``gen_lane[0].u_lane.gen_slot[4].gen_entry[0].keep[3]``
 shift  setup SS  1673.4      ``rst_n``                                                 ``gen_lane[0].u_lane.gen_slot[4].gen_entry[0].keep[1]``
 shift  setup SS  1677.4      ``rst_n``                                                 ``gen_lane[0].u_lane.gen_slot[4].gen_entry[0].valid``
-shift  hold FF   13.4, 13.5, 13.6: the func hold paths above
 =====  ========  ==========  ========================================================  ==============================================================
+
+Bist has the same six paths and figures as func; shift's three worst hold
+paths are func's (13.4, 13.5 and 13.6 ps).
 
 What limits them: setup in func and bist is the result ready's budget, 270
 ps inside the block for an input buffer, the head's enable with its buffer
@@ -164,4 +165,16 @@ Supply
 
 The sign-off's IR analysis, every M9 pin at the supply: VDD 1.58% (11.1 mV,
 at a clock leaf buffer in lane 1's channel), VSS 1.29% (9.05 mV), within 3%.
-The bump study is below.
+Fed from the bump array (``make lorca_dfa4_1g25-ir-bumps BUMP_PITCH=...`` on
+the same layout, in the same working tree at ``e9aa82e``):
+
+===========  ===============  ===============  ============================
+Bump pitch   VDD              VSS              Within the block's 2% share
+===========  ===============  ===============  ============================
+50 um        3.62% (fails)    4.42% (fails)    no
+35 um        2.25%            2.27%            no
+30 um        1.67%            1.67%            yes
+===========  ===============  ===============  ============================
+
+The parent must give 30 um bumps or closer (review finding F23; the
+integration notes' 1.25 GHz section).

@@ -661,3 +661,71 @@ the core in um2. A record of each run stands beside this table.
      - n/a
      - n/a
      - ``release-1.3.rst``
+   * - 1.25 GHz: release 1.3's four-lane layout at 800 ps (retime)
+     - ``9da1cde``
+     - 4
+     - sign-off slack and exceptions on the release 1.3 layout
+     - -132.3
+     - -44,320
+     - +13.7
+     - n/a
+     - n/a
+     - 10,248
+     - ``grade-1g25-base.rst``
+   * - 1.25 GHz run 1: flow at 800 ps
+     - ``b19236b`` (constraints), RTL of ``3f97f73``
+     - 4
+     - clock tree (stopped)
+     - -73.5
+     - -22,661
+     - +14.0
+     - n/a
+     - n/a
+     - n/a
+     - ``release-1.4.rst``
+   * - 1.25 GHz run 2: skid entries, chains start on clk
+     - ``da21a09``
+     - 4
+     - clock tree (stopped)
+     - -118.0
+     - -18,537
+     - +14.0
+     - n/a
+     - n/a
+     - n/a
+     - ``release-1.4.rst``
+   * - 1.25 GHz run 3: port register regions
+     - ``b19236b``
+     - 4
+     - GDS; sign-off 25 passed, placement (region overlap), power and IR
+       (workload name) failed
+     - +9.8 (sign-off)
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 10,539
+     - ``release-1.4.rst``
+   * - 1.25 GHz run 4: regions without overlap
+     - work tree before ``f6a49c0``
+     - 4
+     - clock tree (stopped)
+     - -24.3
+     - -724
+     - +3.7
+     - n/a
+     - n/a
+     - n/a
+     - ``release-1.4.rst``
+   * - 1.25 GHz run 5: match engine ring
+     - ``e9aa82e``
+     - 4
+     - GDS; SIGNOFF PASS, 28 passed (``--record``); own checks, hand-off
+       and parent trial pass
+     - +11.7
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 10,577
+     - ``release-1.4.rst``
