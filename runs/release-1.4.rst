@@ -178,3 +178,41 @@ Bump pitch   VDD              VSS              Within the block's 2% share
 
 The parent must give 30 um bumps or closer (review finding F23; the
 integration notes' 1.25 GHz section).
+
+Release run
+-----------
+
+One clean clone of the release commit ``00b30c7`` with a copy of the
+locked inputs beside it, empty HOME and build folder, 8 threads a flow; the
+two 1.0 GHz levels side by side, then the grade after the three-lane run:
+
+==================================================  ======================================================
+Command                                             Result
+==================================================  ======================================================
+make signoff SIGNOFF_RECORD=--release               SIGNOFF PASS, 29 passed, record 30 of 30; own checks
+                                                    pass; 2,596 s. Final DEF and synthesized netlist
+                                                    byte-equal to release 1.3's release run
+make lorca_dfa4-signoff                             SIGNOFF PASS, 29 passed, record 30 of 30; own checks
+SIGNOFF_RECORD=--release                            pass; 3,734 s. Final DEF and synthesized netlist
+                                                    byte-equal to release 1.3's release run
+make lorca_dfa4_1g25-signoff                        SIGNOFF PASS, 29 passed, record 30 of 30; own checks
+SIGNOFF_RECORD=--release                            pass. Final DEF byte-equal to the ``--record`` run's
+make handoff, make lorca_dfa4-handoff,              abstract outline and pins equal release 1.1's (443
+make lorca_dfa4_1g25-handoff                        and 471 pins; the grade's equal release 1.3's
+                                                    four-lane abstract by diff), parent trials pass;
+                                                    manifests ``release-1.4-manifest*.txt``
+==================================================  ======================================================
+
+CI (``.ci/run``) on a clean clone of ``00b30c7`` without the locked inputs,
+empty HOME: passed in 944 s, the placed netlists of all three levels
+EQUIVALENT to their RTL, the floorplan, spare, register map and chain start
+fault runs failing as they must.
+
+The manifests list the same checksum for every view as release 1.3's (1.0
+GHz levels) and as the ``--record`` run's hand-off (the grade), but for the
+GDS, whose records carry the time they were written: 1,806 to 1,818 bytes
+differ; the GDS were not compared further.
+
+The 1.0 GHz levels' figures at the release commit are release 1.3's:
+8,199.1 um2, setup +84.7 ps at SS, hold +13.1 ps at FF, 80.62 mW at three
+lanes; 10,248.0 um2, +60.0 ps, +13.7 ps, 103.17 mW at four.
