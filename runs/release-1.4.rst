@@ -196,7 +196,8 @@ make lorca_dfa4-signoff                             SIGNOFF PASS, 29 passed, rec
 SIGNOFF_RECORD=--release                            pass; 3,734 s. Final DEF and synthesized netlist
                                                     byte-equal to release 1.3's release run
 make lorca_dfa4_1g25-signoff                        SIGNOFF PASS, 29 passed, record 30 of 30; own checks
-SIGNOFF_RECORD=--release                            pass. Final DEF byte-equal to the ``--record`` run's
+SIGNOFF_RECORD=--release                            pass; 3,028 s, after the three-lane run. Final DEF
+                                                    byte-equal to the ``--record`` run's
 make handoff, make lorca_dfa4-handoff,              abstract outline and pins equal release 1.1's (443
 make lorca_dfa4_1g25-handoff                        and 471 pins; the grade's equal release 1.3's
                                                     four-lane abstract by diff), parent trials pass;
