@@ -312,7 +312,9 @@ Cycle    Event
 =======  ==============================================================
 
 The result is visible at the east port in cycle 11, which meets the limit of
-11 cycles. Delivery to the farthest lane crosses over 100 um, so delivery has
+11 cycles. This holds for every beat that finds its lane idle, also for new
+streams taken in consecutive cycles, since a binding can be made in every
+cycle. Delivery to the farthest lane crosses over 100 um, so delivery has
 its own cycle (cycle 2) from the start, and the FIFO adds no cycle because its
 head register is the output register.
 
@@ -329,9 +331,10 @@ saved state). It alone binds and unbinds slots.
   A beat with TKEEP all zero carries no byte and is dropped and counted.
 - The TLAST beat closes the stream.
 - An unbound tag is bound when its beat is placed. The lane with the most free
-  slots is chosen (the lowest index on a tie), and its lowest free slot. At
-  most one binding is made in two consecutive cycles, because the choice is
-  computed a cycle ahead.
+  slots is chosen (the lowest index on a tie), and its lowest free slot. The
+  choice is computed a cycle ahead, twice: once from the slots taken, and
+  once also without the slot of the choice in use, which stands in the cycle
+  after a binding. So a binding can be made in every cycle.
 - A slot stays bound while it holds a beat, a byte in the loop, a result that
   has not left the east port, or a match request whose report has not left.
   Only then does the lane ask to unbind, sending the state after the last

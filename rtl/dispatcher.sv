@@ -146,22 +146,28 @@ module dispatcher #(
   end
 
   // BINDING CHOICE
-  // The choice is registered, so a binding blocks the next cycle's binding.
-  logic [2:0]            free_count [LANES];
-  logic [SLOTS-1:0]      lowest_free [LANES];
-  logic [LANES-1:0]      lane_wins;
-  logic                  free_found;
-  logic [SLOT_COUNT-1:0] choice_next_onehot;
-  logic [2:0]            choice_next_slot;
+  // The choice is registered. Two are kept: one from the slots taken now,
+  // and one that also leaves out the slot of the choice in use, which stands
+  // in the cycle after a binding. So a binding can follow a binding in the
+  // next cycle.
+  localparam int CHOICE_W = 1 + 3 + SLOT_COUNT;   // valid, slot, one-hot
 
-  always_comb begin
+  // The lane with the most free slots, the lowest index on a tie, and its
+  // lowest free slot
+  function automatic logic [CHOICE_W-1:0] choose(input logic [SLOT_COUNT-1:0] taken);
+    logic [2:0]            free_count [LANES];
+    logic [SLOTS-1:0]      lowest_free [LANES];
+    logic [LANES-1:0]      lane_wins;
+    logic                  free_found;
+    logic [SLOT_COUNT-1:0] onehot;
+    logic [2:0]            slot;
     for (int l = 0; l < LANES; l++) begin
       free_count[l] = '0;
       free_found = 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
-        free_count[l] = free_count[l] + {2'd0, ~slot_taken[l*SLOTS+s]};
-        lowest_free[l][s] = ~slot_taken[l*SLOTS+s] & ~free_found;
-        free_found = free_found | ~slot_taken[l*SLOTS+s];
+        free_count[l] = free_count[l] + {2'd0, ~taken[l*SLOTS+s]};
+        lowest_free[l][s] = ~taken[l*SLOTS+s] & ~free_found;
+        free_found = free_found | ~taken[l*SLOTS+s];
       end
     end
     for (int l = 0; l < LANES; l++) begin
@@ -173,16 +179,33 @@ module dispatcher #(
         lane_wins[l] = lane_wins[l] & (free_count[l] >= free_count[k]);
       end
     end
-    choice_next_slot = '0;
+    slot = '0;
     for (int l = 0; l < LANES; l++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        choice_next_onehot[l*SLOTS+s] = lane_wins[l] & lowest_free[l][s];
-        if (choice_next_onehot[l*SLOTS+s]) begin
-          choice_next_slot = 3'(s);
+        onehot[l*SLOTS+s] = lane_wins[l] & lowest_free[l][s];
+        if (onehot[l*SLOTS+s]) begin
+          slot = 3'(s);
         end
       end
     end
-  end
+    return {~(&taken), slot, onehot};
+  endfunction
+
+  logic                  bind_last;         // the last cycle made a binding
+  logic                  choice_a_valid;
+  logic [SLOT_COUNT-1:0] choice_a_onehot;
+  logic [2:0]            choice_a_slot;
+  logic                  choice_b_valid;
+  logic [SLOT_COUNT-1:0] choice_b_onehot;
+  logic [2:0]            choice_b_slot;
+  logic [CHOICE_W-1:0]   choice_a_next;
+  logic [CHOICE_W-1:0]   choice_b_next;
+
+  assign choice_valid = bind_last ? choice_b_valid : choice_a_valid;
+  assign choice_onehot = bind_last ? choice_b_onehot : choice_a_onehot;
+  assign choice_slot = bind_last ? choice_b_slot : choice_a_slot;
+  assign choice_a_next = choose(slot_taken);
+  assign choice_b_next = choose(slot_taken | choice_onehot);
 
   // PLACEABILITY
   // The tag is compared with every bound slot, so the slot flags need no
@@ -518,12 +541,16 @@ module dispatcher #(
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      choice_valid <= 1'b0;
+      bind_last <= 1'b0;
+      choice_a_valid <= 1'b0;
+      choice_b_valid <= 1'b0;
       for (int k = 0; k < 3; k++) begin
         recent[k] <= '0;
       end
     end else begin
-      choice_valid <= ~(&slot_taken) & ~bind_now;
+      bind_last <= bind_now;
+      choice_a_valid <= choice_a_next[CHOICE_W-1];
+      choice_b_valid <= choice_b_next[CHOICE_W-1];
       recent[0] <= place_onehot;
       recent[1] <= recent[0];
       recent[2] <= recent[1];
@@ -531,8 +558,10 @@ module dispatcher #(
   end
 
   always_ff @(posedge clk) begin
-    choice_onehot <= choice_next_onehot;
-    choice_slot <= choice_next_slot;
+    choice_a_slot <= choice_a_next[SLOT_COUNT +: 3];
+    choice_a_onehot <= choice_a_next[SLOT_COUNT-1:0];
+    choice_b_slot <= choice_b_next[SLOT_COUNT +: 3];
+    choice_b_onehot <= choice_b_next[SLOT_COUNT-1:0];
     recent_epoch <= {recent_epoch[1:0], chosen_epoch};
   end
 

@@ -179,6 +179,33 @@
       wait_idle("latency");
       beats_done[tag] = 0;
     end
+
+    // New streams in consecutive cycles, each bound to its own idle lane
+    for (int k = 0; k < LANES; k++) begin
+      latency_seen[16 + k] = -1;
+      latency_lane[16 + k] = -1;
+      arm_on_accept[16 + k] = 1'b1;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      bit [11:0] state;
+      state = setup.random_state(random);
+      send_stream_beat(16 + k, state, 1'b1, 1'b1, 8'hFF, 20);
+    end
+    begin
+      longint start = cycle;
+      for (int k = 0; k < LANES; k++) begin
+        while (latency_seen[16 + k] < 0 && cycle - start < 2000) @(posedge clk);
+        if (latency_seen[16 + k] < 0) fail($sformatf("latency: no result for back-to-back stream %0d", k));
+        if (latency_lane[16 + k] != k)
+          fail($sformatf("latency: back-to-back stream %0d ran on lane %0d, not on idle lane %0d", k,
+                         latency_lane[16 + k], k));
+        $display("latency: back-to-back stream %0d on lane %0d, first result after %0d cycles", k,
+                 latency_lane[16 + k], latency_seen[16 + k]);
+        if (latency_seen[16 + k] > worst) worst = latency_seen[16 + k];
+      end
+    end
+    drain("latency");
+    wait_idle("latency");
     check_counters("latency");
     $display("FIGURE port_latency_cycles %0d", worst);
     $display("FIGURE state_loop_cycles %0d", loop_worst);
