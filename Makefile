@@ -63,6 +63,9 @@ OWN_SESSION = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 PICTURE = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(USER) openroad -no_init -no_splash -exit flow/picture.tcl
 MODES := flow func bist shift
+# The requirements' Vt mix: SLVT at most 28% of cells, held at placement and
+# on the final layout
+SLVT_LIMIT_PCT := 28
 
 # Inputs of each stage, by content; the settings file carries the parameters given to make
 SYNTH_SETTINGS := $(STAMPS)/synth.settings
@@ -154,7 +157,7 @@ do-place:
 	    echo "place: constraint fault in mode $$mode"; exit 1; fi; \
 	done
 	$(MAKE) --no-print-directory check-floorplan STAGE=place
-	MIX_DEF=$(BUILD)/place/lorca_dfa.def MIX_SLVT_LIMIT=28 openroad -exit -no_splash -no_init scripts/cell_mix.tcl \
+	MIX_DEF=$(BUILD)/place/lorca_dfa.def MIX_SLVT_LIMIT=$(SLVT_LIMIT_PCT) openroad -exit -no_splash -no_init scripts/cell_mix.tcl \
 	  > $(BUILD)/place/cell_mix.txt 2>&1 || true
 	@grep "^CELL\|^FIGURE" $(BUILD)/place/cell_mix.txt
 	@grep -q "^CELL MIX PASS" $(BUILD)/place/cell_mix.txt
@@ -362,9 +365,10 @@ do-final:
 	  PICTURE_NETS=1 PICTURE_WIDTH=900 $(PICTURE) > $(BUILD)/final/picture.log 2>&1
 	$(PYTHON_EXE) scripts/picture_units.py $(BUILD)/final/lorca_dfa.def $(BUILD)/final/lorca_dfa_units.png \
 	  > $(BUILD)/final/picture_units.log 2>&1 || { tail $(BUILD)/final/picture_units.log; exit 1; }
-	MIX_DEF=$(BUILD)/final/lorca_dfa.def openroad -exit -no_splash -no_init scripts/cell_mix.tcl \
+	MIX_DEF=$(BUILD)/final/lorca_dfa.def MIX_SLVT_LIMIT=$(SLVT_LIMIT_PCT) openroad -exit -no_splash -no_init scripts/cell_mix.tcl \
 	  > $(BUILD)/final/cell_mix.txt 2>&1 || true
 	@grep "^CELL\|^FIGURE" $(BUILD)/final/cell_mix.txt
+	@grep -q "^CELL MIX PASS" $(BUILD)/final/cell_mix.txt
 	flow/stamp.sh -w $(STAMPS)/final $(FINAL_INPUTS)
 
 # HAND-OFF VIEWS of the final layout for the parent: GDS, abstract, netlist
@@ -696,7 +700,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_OUT := $(LEVEL_DIR)/signoff
 
-.PHONY: path-classes retime lock function early ci signoff signoff-timing own-checks crossings densities ir-bumps worst-paths spares spares-fault \
+.PHONY: path-classes retime lock function early ci signoff signoff-timing own-checks crossings densities ir-bumps worst-paths spares spares-fault cell-mix-fault \
   hold-report power-breakdown
 
 lock:
@@ -791,6 +795,18 @@ spares-fault: place
 	@grep -q "^  FAIL  spare group 00 has 1 SDFHx1, not 2" $(BUILD)/fault/spares.txt
 	@echo "spares-fault: the group without its second flop fails the check, as it must"
 
+# The cell mix check on a copy of the placed DEF whose standard cells are all
+# SLVT; the check must fail on the share
+cell-mix-fault: place
+	mkdir -p $(BUILD)/fault
+	sed -E 's/^( *- [^ ]+ [A-Za-z0-9_]+_ASAP7_75t_)(R|L) /\1SL /' $(BUILD)/place/lorca_dfa.def > $(BUILD)/fault/lorca_dfa_slvt.def
+	@! cmp -s $(BUILD)/place/lorca_dfa.def $(BUILD)/fault/lorca_dfa_slvt.def || { echo "cell-mix-fault: no cell changed"; exit 1; }
+	MIX_DEF=$(BUILD)/fault/lorca_dfa_slvt.def MIX_SLVT_LIMIT=$(SLVT_LIMIT_PCT) openroad -exit -no_splash -no_init scripts/cell_mix.tcl \
+	  > $(BUILD)/fault/cell_mix.txt 2>&1 || true
+	@grep "^CELL" $(BUILD)/fault/cell_mix.txt
+	@grep -q "^CELL MIX FAIL: SLVT share over $(SLVT_LIMIT_PCT)%" $(BUILD)/fault/cell_mix.txt
+	@echo "cell-mix-fault: the all-SLVT copy fails the check, as it must"
+
 # The worst setup path at SS of each crossing between units and of each port
 # group, on the final layout with extracted wires, for the run records. The
 # sign-off judges the slack; this report fails only where a group has no
@@ -866,7 +882,7 @@ ci:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
-	$(if $(filter lorca_dfa,$(LEVEL)),$(MAKE) --no-print-directory check-floorplan-fault spares-fault)
+	$(if $(filter lorca_dfa,$(LEVEL)),$(MAKE) --no-print-directory check-floorplan-fault spares-fault cell-mix-fault)
 	$(if $(filter lorca_dfa4_1g25,$(LEVEL)),$(MAKE) --no-print-directory scan-start-fault)
 	$(MAKE) --no-print-directory spares SPARE_STAGE=place
 	ODB_FILE=$(BUILD)/place/lorca_dfa.odb NETLIST_FILE=$(PLACE_NETLIST) NETLIST_REMOVE_CELLS=TAPCELL_ASAP7_75t_R \
