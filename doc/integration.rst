@@ -158,7 +158,8 @@ Ports                              Clock      External delay (max), ns
 The minimum external delay is zero on every port. Every output is driven from
 a register. Each reset passes through its own
 synchronizer, so ``rst_n`` and ``presetn`` may fall at any time, but a clock
-must run while its reset is low.
+must run while its reset is low. Each reset must stay low for at least one
+cycle of its clock.
 
 Latency and throughput
 ----------------------
@@ -199,7 +200,9 @@ Scan mode holds ``scan_mode`` high. The 12 chains then shift on ``clk`` at
 ``clk`` through the test clock mux, the reset synchronizers are bypassed, and
 each SRAM's read data comes from its bypass register. The chains start and
 end at ``scan_in[i]`` and ``scan_out[i]`` on the north edge, each above the
-slice of the die that it covers.
+slice of the die that it covers. Leaving scan mode, assert ``rst_n`` and
+``presetn`` and reload the rules: in scan mode, scanned registers drive the
+macros' enables, so shift and capture can write the rule image.
 
 ATPG takes the chains from ``lorca_dfa_scan.txt``. ``make handoff`` traces
 each chain in the final netlist from ``scan_in[i]`` through every SI pin, and
@@ -562,9 +565,13 @@ Port latency at an idle lane           11 ``clk`` cycles on every lane (0 to 3)
 Per-stream state loop                  6 cycles a byte
 Throughput                             4.000 bytes a cycle with 24 streams
                                        interleaved at the port; 4.000 with 64
-                                       open tags
+                                       streams open and the same 24 of them
+                                       sending
 Match reports                          1.000 a cycle with every byte accepting
 =====================================  ===========================================
+
+When the set of sending streams changes, new streams wait for slots to drain,
+and the rate is lower.
 
 Scan and BIST
 ~~~~~~~~~~~~~
@@ -730,7 +737,8 @@ Port latency at an idle lane           11 ``clk`` cycles on every lane (8.8 ns)
 Per-stream state loop                  6 cycles a byte
 Throughput                             4.000 bytes a cycle with 24 streams
                                        interleaved at the port (40 Gb/s); 4.000
-                                       with 64 open tags
+                                       with 64 streams open and the same 24
+                                       of them sending
 Match reports                          1.000 a cycle with every byte accepting
 =====================================  ===========================================
 

@@ -35,7 +35,8 @@ beat.
 clear, and while both ingress entries are full. ``CTRL.EN`` is clear after a
 core reset, so the ingress opens only when software sets it.
 
-Each tag's epoch is 0 after a core reset, and every first beat toggles it, so
+Each tag's epoch is 0 after a core reset, and every first beat with a kept
+byte toggles it, so
 the first stream on a tag carries epoch 1.
 
 Transition results (east edge, ``clk``)
@@ -123,7 +124,9 @@ Port               Dir  Width  Meaning
 
 ``scan_en`` and ``scan_mode`` must be low in functional operation.
 ``scan_mode`` changes only while ``STATUS.IDLE`` is set, no rule command is
-busy and no march runs.
+busy and no march runs. Leaving scan mode, assert ``rst_n`` and ``presetn``
+and reload the rules: in scan mode, scanned registers drive the macros'
+enables, so shift and capture can write the rule image.
 
 Registers
 ---------
@@ -152,23 +155,32 @@ Offset    Name             Access  Contents
 0x02C     ``RULE_WDATA2``  RW      staging bits 95:64
 0x030     ``RULE_WDATA3``  RW      staging bits 127:96
 0x034     ``RULE_RDATA``   RO      the word returned by the last read
-0x040     ``CNT_BEATS``    RC      beats taken at the west port
-0x044     ``CNT_RESULTS``  RC      results that left the east port
-0x048     ``CNT_MATCHES``  RC      match reports that left the east port
-0x04C     ``CNT_NOSTART``  RC      beats dropped: tag not open, no first flag
-0x050     ``CNT_TRUNC``    RC      streams truncated by a first beat
-0x054     ``CNT_NULL``     RC      beats dropped: TKEEP all zero
-0x058     ``CNT_MISS``     RC      bytes whose walk hit no rule
+0x040     ``CNT_BEATS``    WC      beats taken at the west port
+0x044     ``CNT_RESULTS``  WC      results that left the east port
+0x048     ``CNT_MATCHES``  WC      match reports that left the east port
+0x04C     ``CNT_NOSTART``  WC      beats dropped: tag not open, no first flag
+0x050     ``CNT_TRUNC``    WC      streams truncated by a first beat
+0x054     ``CNT_NULL``     WC      beats dropped: TKEEP all zero
+0x058     ``CNT_MISS``     WC      bytes whose walk hit no rule
 ========  ===============  ======  ============================================
 
-RO registers reject writes. RC counters are 32 bits, saturate at
-``0xFFFFFFFF``, and a write of any value clears them. A clear wins over an
-event in the same cycle. Every register, counter and staging word is zero
-after a core reset, except ``ID`` and ``STATUS.IDLE``, which reads 1 once the
-engine is empty.
+RO registers reject writes. WC counters (cleared by a write) are 32 bits,
+saturate at ``0xFFFFFFFF``, and a write of any value clears them; a read
+leaves the count. A clear wins over an event in the same cycle. Each counter
+counts at one point of a beat's or byte's way:
+
+- ``CNT_BEATS`` and ``CNT_NULL`` when the beat is taken at the west port;
+- ``CNT_NOSTART`` and ``CNT_TRUNC`` when the beat leaves the ingress buffer,
+  which for a held first beat can be hundreds of cycles later;
+- ``CNT_MISS`` when the byte is walked;
+- ``CNT_RESULTS`` and ``CNT_MATCHES`` at their transfer at the east port.
+
+Every register, counter and staging word is zero after a core reset, except
+``ID`` and ``STATUS.IDLE``, which reads 1 once the engine is empty.
 
 ``STATUS.IDLE`` is set when the ingress buffer is empty, no slot is bound,
-and no result or report is in flight. ``BIST_DONE``, ``BIST_PASS`` and
+no result or report is in flight, and no rule command is busy; a march start
+while it is clear is refused. ``BIST_DONE``, ``BIST_PASS`` and
 ``BIST_FAIL`` keep the last march's outcome until the next march starts.
 ``BIST_REFUSED`` is set by a refused start and cleared by an accepted one.
 ``RULE_REJECTED`` is set by a rejected ``RULE_CMD`` write (see Rule access)
@@ -213,7 +225,8 @@ An access ends with ``apb_pslverr`` high and has no effect when:
 - it writes ``RULE_CMD`` with the faults above;
 - the core is in reset when the access begins.
 
-A read with an error returns zero.
+A read with an error returns zero. A refused BIST start ends with OKAY;
+``BIST_REFUSED`` shows it.
 
 Where requests meet
 -------------------
@@ -231,7 +244,8 @@ First beat for a tag whose slot still drains    Appended to the same slot with i
 First beat for an open tag                      The old stream ends (``CNT_TRUNC``), the new one
                                                 starts; no result marks the old stream's end.
 Beat without first flag, tag not open           Dropped, ``CNT_NOSTART``.
-Beat with TKEEP zero                            Dropped, ``CNT_NULL``, with no other effect: a first
+Beat with TKEEP zero                            Dropped, counted in ``CNT_NULL`` alone, also on a tag
+                                                that is not open, with no other effect: a first
                                                 beat opens nothing and a TLAST beat closes nothing.
 Two ingress beats of one tag                    Placed in arrival order.
 Two ingress beats of different tags             The older is placed first if it can be; otherwise
@@ -250,6 +264,7 @@ Match-list write meets queued match requests    Every request queued before the 
 Two rule commands                               The second is rejected while ``RULE_BUSY`` is set.
 BIST start while ``CTRL.EN`` is set or traffic  Refused: ``BIST_REFUSED`` set, no march, traffic
 is in flight                                    unaffected.
+BIST start while a march runs                   Refused: ``BIST_REFUSED`` set, the march runs on.
 ``CTRL.EN`` set during a march                  The ingress stays closed until the march ends.
 Rule command during a march                     Rejected.
 APB access while the core is in reset           Ends with PSLVERR, no effect.
@@ -265,8 +280,20 @@ Core reset in mid-traffic                       Everything in flight is lost (se
                                                 After the reset the parser must start every
                                                 stream with a first beat.
 APB reset during an access                      The access is abandoned without a response; a
-                                                write that already reached the core lands.
-Access in the first cycle after a reset ends    APB: served once ``apb_pready`` rises.
+                                                write that already reached the core lands. The
+                                                APB master is reset with ``presetn``. It abandons
+                                                its access and starts none while ``presetn`` is
+                                                low. A master that keeps ``PSEL`` high across the
+                                                reset has its access taken again and performed a
+                                                second time after it.
+Access in the first cycle after a reset ends    APB: after ``presetn``, served once ``apb_pready``
+                                                rises. After ``rst_n`` rises, an access can still
+                                                end with PSLVERR, without effect, for about 67
+                                                ``clk`` cycles and three ``pclk`` cycles: the
+                                                64-cycle stretch after the synchronized release,
+                                                the reset flag's register and its two-flop
+                                                synchronizer on ``pclk``. Later accesses are
+                                                served.
                                                 Ingress: ``s_axis_tready`` stays low through the
                                                 core's 64-cycle reset stretch and until software
                                                 sets ``CTRL.EN``.
@@ -276,7 +303,8 @@ Parser rules
 ------------
 
 - Interleave streams at the port, with no stream more than two beats ahead
-  of its slot, to reach full throughput. A stream sent as back-to-back beats
+  of its slot (at most two beats of a stream taken and not yet finished: a
+  result still to leave), to reach full throughput. A stream sent as back-to-back beats
   runs at one slot's rate (8 bytes in 48 cycles).
 - Start every stream with a first beat, and restart every stream after a core
   reset.

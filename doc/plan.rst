@@ -259,8 +259,9 @@ WRITE       next state written to the slot; result sent east; match
             request queued when the rule accepts
 ==========  =========================================================
 
-A stream's next byte enters ADDR in the cycle after its WRITE, so the
-per-stream loop is six cycles, and six slots keep a lane busy every cycle.
+A stream's next byte enters ADDR in the cycle after its WRITE, unless a
+token takes that ADDR cycle, which delays the byte by one cycle. So the
+per-stream loop is six cycles without tokens, and six slots keep a lane busy every cycle.
 Nothing stalls inside the loop. A slot is ready when it holds a byte and has
 none in the loop. ADDR takes a pending token first, and otherwise the next
 ready slot in round-robin order, and issues a byte only when the lane holds a
@@ -359,7 +360,8 @@ saved state). It alone binds and unbinds slots.
   cycle after it was taken, also when its slot is bound.
 
 Full throughput needs streams interleaved at the port, with no stream more
-than two beats ahead of its slot. A stream sent as back-to-back beats runs at
+than two beats ahead of its slot: at most two beats of a stream taken and not
+yet finished (a result still to leave). A stream sent as back-to-back beats runs at
 one slot's rate (8 bytes in 48 cycles) and holds the port. Results of
 different streams and of different links are unordered. A match report of a
 stream leaves after the report of the same stream's earlier bytes.
@@ -574,7 +576,8 @@ Results and reports in flight are lost, and the parser must restart every
 stream with a first beat.
 
 APB reset (``presetn``): the APB slave and the APB side of the handshake
-return to idle and ``apb_pready`` is low while the reset lasts. Traffic
+return to idle. Within three ``pclk`` cycles of ``presetn`` falling,
+``apb_pready`` is low, and it stays low while the reset lasts. Traffic
 continues with the configuration held in the core domain. An access under way
 in the core when the APB reset came completes there without a response.
 
@@ -590,8 +593,12 @@ the macro pins and adds no cycle.
 
 A march starts on a rising edge of ``bist_start`` or a write of the BIST start
 bit. It starts only when the engine is disabled and idle. Otherwise the start
-is refused and flagged, and nothing changes. ``bist_done`` rises when the march
-ends, and ``bist_pass`` is high with it when no collar failed. After a march
+is refused and flagged, and nothing changes; a start while a march runs is
+refused so, and the march runs on. A march needs a rise of ``bist_start``
+after the core's reset stretch: a level held through a reset starts nothing.
+``bist_done`` rises when the march ends, 2,577 ``clk`` cycles after the rise
+of ``bist_start`` at the ports, and ``bist_pass`` is high with it when no
+collar failed. After a march
 every macro holds zeros, so every rule is invalid until software reloads the
 image.
 
