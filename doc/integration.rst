@@ -695,8 +695,8 @@ built by ``make lorca_dfa4_1g25-TARGET`` into ``build/lorca_dfa4_1g25/``;
 level's into ``build/lorca_dfa4_1g25/handoff/``, the timing models at SS,
 TT and FF from the grade's constraints at 800 ps. Everything in the
 four-lane section holds for it except what this section gives. The figures
-come from the layout of release 1.4, its sign-off with ``--record`` and the
-hand-off in a working tree at commit ``e9aa82e`` (``runs/release-1.4.rst``).
+come from the layout of release 1.5, its sign-off with ``--record`` and the
+hand-off in the working tree at commit ``06c393e`` (``runs/release-1.5.rst``).
 
 Clocks and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -719,8 +719,8 @@ Crossing bound                     one ``clk`` period, 800 ps
 =================================  ===============================================
 
 The tightest port paths at SS are ``m_result_ready[2]`` into lane 2's FIFO
-head, +11.7 ps (sign-off), and ``m_match_ready`` into the match engine's
-output buffer, +51.4 ps (``make lorca_dfa4_1g25-path-classes``). Each
+head, +3.8 ps (sign-off), and ``m_match_ready`` into the match engine's
+output buffer, +46.7 ps (``make lorca_dfa4_1g25-path-classes``). Each
 link's ready reaches only its port register, a skid entry beside it and the
 transfer flag, which stand in a region at the east edge over the link's
 pins; the parent's driver of a ready must meet the 500 ps budget at the pin.
@@ -751,16 +751,15 @@ Scan
 
 Every chain starts and ends on a ``clk`` register, so in functional mode
 no ``scan_in`` or ``scan_out`` meets the APB domain (at four lanes, 1.0 GHz,
-chain 0 starts at an APB register). The 12 chains hold 1,365 or 1,366 flops
-(the skid entries and ring add 269 flops); a load takes 1,366 cycles at
-200 MHz, 6.83 us. ``BIST_FAIL`` and the macro places are as at four lanes.
+chain 0 starts at an APB register). The 12 chains hold 1,368 or 1,369 flops;
+a load takes 1,369 cycles at 200 MHz, 6.85 us. ``BIST_FAIL`` and the macro places are as at four lanes.
 
 Supply
 ~~~~~~
 
 The macros draw 1.25 times the four-lane current (3.75 mW for each
 256x128 macro, 1.875 mW for every other). The sign-off's IR analysis, every
-M9 pin at the supply: VDD 1.58% (11.1 mV), VSS 1.29% (9.05 mV). Fed from the
+M9 pin at the supply: VDD 1.89% (13.2 mV), VSS 1.79% (12.5 mV). Fed from the
 bump array of the four-lane section (``make lorca_dfa4_1g25-ir-bumps
 BUMP_PITCH=...`` on the same layout):
 
@@ -792,33 +791,33 @@ the block's clock pin:
 ======  ====  ======================  ================  ======  ==========  ==========
 Mode    PVT   Pin                     Figure            Parent  Sign-off    Difference
 ======  ====  ======================  ================  ======  ==========  ==========
-func    SS    ``s_axis_tkeep[7]``     latest arrival    781.8   802.4       -20.6
-func    SS    ``s_axis_tkeep[7]``     earliest change   157.7   146.6       +11.0
-func    SS    ``m_result_data[0]``    clock-to-out max  350.8   354.7       -3.9
-func    SS    ``m_result_data[0]``    clock-to-out min  335.4   374.5       -39.1
-func    SS    ``apb_psel``            latest arrival    9665.0  9677.9      -12.9
-func    SS    ``apb_paddr[0]``        earliest change   18.6    32.4 (e)    -13.8
-func    FF    ``s_axis_tkeep[7]``     latest arrival    785.7   807.7       -22.0
-func    FF    ``s_axis_tkeep[7]``     earliest change   103.7   103.9       -0.2
-func    FF    ``m_result_data[0]``    clock-to-out max  201.0   200.9       +0.1
-func    FF    ``m_result_data[0]``    clock-to-out min  194.4   215.7       -21.3
-func    FF    ``apb_psel``            latest arrival    9815.7  9820.5      -4.8
-func    FF    ``apb_paddr[0]``        earliest change   31.4    37.4 (e)    -6.0
-shift   SS    ``scan_en``             latest arrival    4622.2  4624.4      -2.2
-shift   SS    ``scan_en``             earliest change   153.4   153.9       -0.5
-shift   SS    ``scan_in[0]``          latest arrival    4996.2  5002.2      -6.0
-shift   SS    ``scan_in[0]``          earliest change   122.1   126.4       -4.3
-shift   SS    ``scan_out[0]``         clock-to-out max  404.0   390.3       +13.7
-shift   SS    ``scan_out[0]``         clock-to-out min  380.6   403.5       -22.9
-shift   FF    ``scan_en``             latest arrival    4790.7  4788.2      +2.4
-shift   FF    ``scan_en``             earliest change   94.5    93.0        +1.5
-shift   FF    ``scan_in[0]``          latest arrival    5011.7  5012.3      -0.6
-shift   FF    ``scan_in[0]``          earliest change   94.6    94.4        +0.2
-shift   FF    ``scan_out[0]``         clock-to-out max  226.2   217.8       +8.4
-shift   FF    ``scan_out[0]``         clock-to-out min  214.6   225.4       -10.7
+func    SS    ``s_axis_tkeep[7]``     latest arrival    768.7   825.3       -56.6
+func    SS    ``s_axis_tkeep[7]``     earliest change   164.0   164.4       -0.4
+func    SS    ``m_result_data[0]``    clock-to-out max  380.4   383.1       -2.7
+func    SS    ``m_result_data[0]``    clock-to-out min  353.3   389.8       -36.5
+func    SS    ``apb_psel``            latest arrival    9645.8  9658.2      -12.4
+func    SS    ``apb_paddr[0]``        earliest change   33.0    44.2 (e)    -11.2
+func    FF    ``s_axis_tkeep[7]``     latest arrival    780.0   813.9       -33.9
+func    FF    ``s_axis_tkeep[7]``     earliest change   110.3   108.7       +1.6
+func    FF    ``m_result_data[0]``    clock-to-out max  218.1   215.2       +2.9
+func    FF    ``m_result_data[0]``    clock-to-out min  204.9   224.2       -19.3
+func    FF    ``apb_psel``            latest arrival    9826.5  9830.8      -4.3
+func    FF    ``apb_paddr[0]``        earliest change   36.9    41.8 (e)    -4.9
+shift   SS    ``scan_en``             latest arrival    4555.7  4554.8      +0.9
+shift   SS    ``scan_en``             earliest change   184.7   182.4       +2.3
+shift   SS    ``scan_in[0]``          latest arrival    5014.7  5022.0      -7.3
+shift   SS    ``scan_in[0]``          earliest change   145.7   151.9       -6.2
+shift   SS    ``scan_out[0]``         clock-to-out max  409.0   400.4       +8.6
+shift   SS    ``scan_out[0]``         clock-to-out min  395.9   421.1       -25.2
+shift   FF    ``scan_en``             latest arrival    4770.2  4771.2      -1.0
+shift   FF    ``scan_en``             earliest change   116.5   115.2       +1.3
+shift   FF    ``scan_in[0]``          latest arrival    5022.2  5024.4      -2.2
+shift   FF    ``scan_in[0]``          earliest change   108.5   109.1       -0.7
+shift   FF    ``scan_out[0]``         clock-to-out max  229.1   219.9       +9.2
+shift   FF    ``scan_out[0]``         clock-to-out min  221.2   235.7       -14.5
 ======  ====  ======================  ================  ======  ==========  ==========
 
 The clock-to-output figures have no reconvergence credit in the parent,
 and the differences have the causes given at three lanes. The fast model's
-clock-to-output of ``m_result_data[0]`` is 201 ps against 351 ps in the
+clock-to-output of ``m_result_data[0]`` is 218 ps against 380 ps in the
 slow one, each written in a session of its own.

@@ -729,3 +729,39 @@ the core in um2. A record of each run stands beside this table.
      - 0
      - 10,577
      - ``release-1.4.rst``
+   * - release 1.5: binding in every cycle, three lanes
+     - ``06c393e``
+     - 3
+     - GDS; SIGNOFF PASS, 28 passed (``--record``); own checks, hand-off
+       and parent trial pass
+     - +80.2
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 8,211
+     - ``release-1.5.rst``
+   * - release 1.5: binding in every cycle, four lanes
+     - ``06c393e``
+     - 4
+     - GDS; SIGNOFF PASS, 28 passed (``--record``); own checks, hand-off
+       and parent trial pass
+     - +80.6
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 10,440
+     - ``release-1.5.rst``
+   * - release 1.5: binding in every cycle, 1.25 GHz grade
+     - ``06c393e``
+     - 4
+     - GDS; SIGNOFF PASS, 28 passed (``--record``); own checks, hand-off
+       and parent trial pass
+     - +3.8
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 10,676
+     - ``release-1.5.rst``
