@@ -513,6 +513,19 @@ against the grade's limits with release 1.3's four-lane layout timed at
        stay free, so lane 0's crossing lies on stages with a cycle each.
      - The sign-off's slack check; ``make path-classes`` (``m_result_ready``
        and FIFO head to the result ports)
+   * - F25
+     - Found after release 1.4, not by the review: new streams taken in
+       consecutive cycles, each to an idle lane, left their first results
+       after 11, 12 and 13 cycles. The lane choice was registered from the
+       slots taken, which did not yet hold the slot bound in the same cycle,
+       so a binding barred the next cycle's.
+     - error
+     - A second registered choice leaves out the slot of the choice in use
+       and stands in the cycle after a binding, with the same lane choice
+       rule; a binding can be made in every cycle.
+     - ``test=latency`` (``LANES`` new streams in consecutive cycles, each
+       within 11 cycles; 13 at three lanes before the change); the
+       sign-off's slack check at every level, the grade's at 800 ps
 
 Changes after review
 --------------------
@@ -565,6 +578,10 @@ Changes after review
        register and port register regions, all set by the level alone.
      - F21, F22 and F24; the 1.0 GHz levels keep their netlists and
        layouts.
+   * - Release 1.5: the dispatcher keeps two registered lane choices, and
+       all three levels are laid out again.
+     - F25: a binding in every cycle, so that new streams in consecutive
+       cycles meet the 11-cycle port latency.
    * - Release 1.3: both levels laid out again from the revision-1 RTL, with
        the spares, the hold fixes of F18 and the result FIFO's entry gates.
      - F18 and F19: hold at FF of at least 10 ps in every mode, with cell
