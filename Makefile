@@ -586,16 +586,16 @@ check-floorplan-fault: place
 	@grep -q "^  FAIL  every rail under an M9 strap of its net has a stack to it (.* 1 without)" $(BUILD)/fault/check_floorplan_stack.txt
 	@echo "check-floorplan-fault: a rail whose stack to its strap lacks the M2 to M3 cut fails the check, as it must"
 
-# The chain start check on the four-lane 1.0 GHz level's placed DEF, judged
-# with this level's settings: its chain 0 starts on an APB register, so the
-# check must fail there.
-scan-start-fault:
-	@test -f build/lorca_dfa4/flow/place/lorca_dfa.def || $(MAKE) --no-print-directory lorca_dfa4-place
+# The chain start check on a copy of this level's placed DEF whose chain 0
+# starts on a flop moved onto the APB clock; the check must fail on it.
+scan-start-fault: place
 	mkdir -p $(BUILD)/fault
-	CHECK_DEF=build/lorca_dfa4/flow/place/lorca_dfa.def CHECK_CONFIG="$(FLOW_SETTINGS)" CHECK_STAGE=place CHECK_CHAINS=1 \
+	python3 scripts/def_fault.py chain-start-clock $(BUILD)/place/lorca_dfa.def $(BUILD)/place/scan_chains.txt 0 \
+	  u_pclk_mux.u_cell Y $(BUILD)/fault/lorca_dfa_start.def
+	CHECK_DEF=$(BUILD)/fault/lorca_dfa_start.def CHECK_CONFIG="$(FLOW_SETTINGS)" CHECK_STAGE=place CHECK_CHAINS=1 \
 	  openroad -exit -no_splash -no_init -threads 8 scripts/check_floorplan.tcl > $(BUILD)/fault/check_floorplan_start.txt 2>&1 || true
 	@grep "FAIL" $(BUILD)/fault/check_floorplan_start.txt
-	@grep -q -E "^  FAIL  every chain starts on a clk register \(12 starts, on APB registers: \{?u_apb_slave" $(BUILD)/fault/check_floorplan_start.txt
+	@grep -q -E "^  FAIL  every chain starts on a clk register \(12 starts, on APB registers: [^)]" $(BUILD)/fault/check_floorplan_start.txt
 	@echo "scan-start-fault: the layout whose chain starts on an APB register fails the check, as it must"
 
 # GATE-LEVEL SIMULATION of the final netlist, from unknown registers: a shift

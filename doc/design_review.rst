@@ -470,7 +470,8 @@ against the grade's limits with release 1.3's four-lane layout timed at
        pins (flow setting ``SCAN_START_ON_CLK``); the chain order behind the
        tree keeps both ends.
      - The floorplan check at every stage ("every chain starts on a clk
-       register"), seen to fail on release 1.3's four-lane layout (``make
+       register"), seen to fail on a copy of the grade's placed layout whose
+       chain 0 starts on a flop moved onto the APB clock (``make
        lorca_dfa4_1g25-scan-start-fault`` in CI); the sign-off's slack
        check, and ``make path-classes`` (scan inputs to scan data pins)
    * - F22

@@ -109,20 +109,21 @@ drop budget of each rail is shared: the block takes 2% and leaves 1% to the
 parent's grid and bumps.
 
 The sign-off's IR analysis holds every M9 pin at the supply, which is the
-block's own drop: 1.24% on VDD (8.7 mV, at a clock leaf buffer in the west
-strip) and 1.27% on VSS (8.9 mV, at another clock leaf buffer), in the
-release run of release 1.3 (``runs/release-1.3.rst``).
+block's own drop: 1.20% on VDD (8.4 mV, at a clock leaf buffer) and 1.50%
+on VSS (10.5 mV, at a match engine register at the east edge), in the
+``--record`` run of release 1.5 (``runs/release-1.5.rst``).
 
 Fed instead from an array of 16 um bumps, each rail's bumps a pitch apart
 both ways and each bump contacting every strap of its rail beneath it
-(``make ir-bumps BUMP_PITCH=...`` on the same layout):
+(``make ir-bumps BUMP_PITCH=...``), on the release 1.5 layout at 35 um and
+on release 1.3's at 50 um:
 
 ===========  ====================================  ====================================
 Bump pitch   VDD                                   VSS
 ===========  ====================================  ====================================
 50 um        2.57% (18.0 mV), match-list low       2.32% (16.3 mV), match-list high
              macro                                 macro
-35 um        1.46% (10.2 mV), clock leaf buffer    1.92% (13.4 mV), lane 1 class macro
+35 um        1.39% (9.7 mV), clock leaf buffer     1.93% (13.5 mV), lane 1 class macro
 ===========  ====================================  ====================================
 
 The parent must therefore feed each rail from bumps at 35 um or closer (or
@@ -527,18 +528,19 @@ Every rail under the easternmost VSS strap has a via stack to it (review
 finding F20); without them the south-east corner drew its current from the
 strap 10 um west, and no bump pitch kept the block within its share. The
 sign-off's IR analysis, with every M9 pin held at the supply, gives the
-block's own drop: 1.36% on VDD (9.6 mV, at a lane 2 register at the top of
-the core) and 1.45% on VSS (10.1 mV, at the clock root buffer), in the
-``--record`` run of commit ``f5200d8`` that the release run of release 1.3
-built again. Fed from the bump array described above (``make
-lorca_dfa4-ir-bumps BUMP_PITCH=...`` on the same layout):
+block's own drop: 1.55% on VDD (10.9 mV, at a clock buffer) and 1.07% on
+VSS (7.5 mV, at a lane 3 register), in the ``--record`` run of release 1.5.
+Fed from the bump array described above (``make lorca_dfa4-ir-bumps
+BUMP_PITCH=...``), on the release 1.5 layout at 35 um and on release 1.3's
+at 50 um:
 
 ===========  ====================================  ====================================
 Bump pitch   VDD                                   VSS
 ===========  ====================================  ====================================
 50 um        2.94% (20.6 mV), high match-list      3.56% (24.9 mV), low match-list
              macro                                 macro: fails
-35 um        1.86% (13.0 mV), clock leaf buffer    1.83% (12.8 mV), lane 0 class macro
+35 um        1.81% (12.7 mV), low match-list       1.83% (12.8 mV), lane 0 class macro
+             macro
 ===========  ====================================  ====================================
 
 The parent must feed each rail of the four-lane block from bumps at 35 um or
@@ -576,9 +578,11 @@ and the rate is lower.
 Scan and BIST
 ~~~~~~~~~~~~~
 
-Chain 0 starts at an APB register (``u_apb_slave.req_addr[0]``), so the
-functional model times ``scan_in[0]`` against ``pclk``; the parent times
-scan with the shift model, where every chain runs on ``clk``. The chains in
+At 1.0 GHz a chain's start follows placement. In release 1.5's four-lane
+layout every chain starts on a ``clk`` register; where a chain starts at an
+APB register (release 1.1 to 1.4: chain 0 at ``u_apb_slave.req_addr[0]``),
+the functional model times its ``scan_in[i]`` against ``pclk``. The parent
+times scan with the shift model, where every chain runs on ``clk``. The chains in
 the final layout (``lorca_dfa_scan.txt``):
 
 =====  =====  ==========  =====================
@@ -750,9 +754,9 @@ Scan
 ~~~~
 
 Every chain starts and ends on a ``clk`` register, so in functional mode
-no ``scan_in`` or ``scan_out`` meets the APB domain (at four lanes, 1.0 GHz,
-chain 0 starts at an APB register). The 12 chains hold 1,368 or 1,369 flops;
-a load takes 1,369 cycles at 200 MHz, 6.85 us. ``BIST_FAIL`` and the macro places are as at four lanes.
+no ``scan_in`` or ``scan_out`` meets the APB domain, whatever the placement.
+The 12 chains hold 1,368 or 1,369 flops; a load takes 1,369 cycles at
+200 MHz, 6.85 us. ``BIST_FAIL`` and the macro places are as at four lanes.
 
 Supply
 ~~~~~~

@@ -1042,8 +1042,8 @@ What changed
   ``SCAN_START_ON_CLK`` = 1): as chains already end on one, the flop nearest
   each chain's start that is not on the APB clock moves to the start. The
   floorplan check fails on a chain that starts on an APB register, and on
-  release 1.3's four-lane layout, whose chain 0 starts on
-  ``u_apb_slave.req_addr[13]``.
+  a copy of the grade's placed layout whose chain 0 starts on a flop moved
+  onto the APB clock (``make lorca_dfa4_1g25-scan-start-fault``).
 - Synthesis and every repair aim at 800 ps. The loop, dispatcher and BIST
   paths need no RTL change: each missed at 1.0 GHz's repair target only.
 

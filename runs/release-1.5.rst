@@ -133,3 +133,19 @@ repair. The grade's hold cells (``make lorca_dfa4_1g25-hold-report``) are
 2,400 (165.9 um2), 901 of them at macro pins, against 1,687 in release 1.4;
 its clock network takes 33.9% of the power outside the macros (release
 1.4: 32.4%). At three lanes there are 927 hold cells (62.9 um2).
+
+CI
+--
+
+CI (``.ci/run``) on a clean clone of ``564cd3c`` failed after 2,267 s in
+the grade's part: the chain start check's fault run judged the four-lane
+1.0 GHz placed layout, whose chain 0 had started on an APB register until
+release 1.4. Release 1.5's four-lane placement starts every chain on a
+``clk`` register, so the check passed there and the fault run failed. The
+fault run now plants its own fault (``scripts/def_fault.py``): a copy of the
+grade's placed DEF in which chain 0's first flop takes the APB clock, and
+the check fails on it ("every chain starts on a clk register (12 starts,
+on APB registers: u_apb_bridge.access_addr[13])"). The three-lane and
+four-lane parts had passed, the placed netlists EQUIVALENT, and the
+floorplan, spare, cell mix and register map fault runs failing as they
+must.
