@@ -765,16 +765,17 @@ The macros draw 1.25 times the four-lane current (3.75 mW for each
 256x128 macro, 1.875 mW for every other). The sign-off's IR analysis, every
 M9 pin at the supply: VDD 1.89% (13.2 mV), VSS 1.79% (12.5 mV). Fed from the
 bump array of the four-lane section (``make lorca_dfa4_1g25-ir-bumps
-BUMP_PITCH=...`` on the same layout):
+BUMP_PITCH=...``), on the release 1.5 layout at 35 and 30 um and on release
+1.4's at 50 um:
 
 ===========  ====================================  ====================================
 Bump pitch   VDD                                   VSS
 ===========  ====================================  ====================================
 50 um        3.62% (25.3 mV), high match-list      4.42% (31.0 mV), low match-list
              macro: fails                          macro: fails
-35 um        2.25% (15.7 mV), low match-list       2.27% (15.9 mV), lane 0 class macro
+35 um        2.24% (15.7 mV), low match-list       2.27% (15.9 mV), lane 0 class macro
              macro
-30 um        1.67% (11.7 mV), clock leaf buffer    1.67% (11.7 mV), clock leaf buffer
+30 um        1.90% (13.3 mV), clock buffer         1.90% (13.3 mV), clock root buffer
 ===========  ====================================  ====================================
 
 The parent must feed each rail of the 1.25 GHz grade from bumps at 30 um or

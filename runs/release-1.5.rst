@@ -149,3 +149,23 @@ on APB registers: u_apb_bridge.access_addr[13])"). The three-lane and
 four-lane parts had passed, the placed netlists EQUIVALENT, and the
 floorplan, spare, cell mix and register map fault runs failing as they
 must.
+
+Supply
+------
+
+``make ir-bumps BUMP_PITCH=...`` at each level on the ``--record``
+layouts (the 50 um runs were not repeated):
+
+=====================  ==========  ===============  ===============  ============================
+Level                  Bump pitch  VDD              VSS              Within the block's 2% share
+=====================  ==========  ===============  ===============  ============================
+``lorca_dfa``          35 um       1.39%            1.93%            yes
+``lorca_dfa4``         35 um       1.81%            1.83%            yes
+``lorca_dfa4_1g25``    35 um       2.24%            2.27%            no
+``lorca_dfa4_1g25``    30 um       1.90%            1.90%            yes, by 0.1 point
+=====================  ==========  ===============  ===============  ============================
+
+The grade's own drop at the M9 pins rose from 1.58% to 1.89% (VDD, at the
+clock tree buffer ``clkbuf_5_16__f_clk``), so at 30 um
+the bumps add little and the share is nearly used; the parent must still
+give 30 um bumps or closer.
