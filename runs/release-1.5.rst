@@ -169,3 +169,29 @@ The grade's own drop at the M9 pins rose from 1.58% to 1.89% (VDD, at the
 clock tree buffer ``clkbuf_5_16__f_clk``), so at 30 um
 the bumps add little and the share is nearly used; the parent must still
 give 30 um bumps or closer.
+
+Release run
+-----------
+
+One clean clone of ``c9e82aa`` with a copy of the locked inputs beside it,
+empty HOME and build folder, 8 threads a flow; the three-lane level and the
+grade side by side, the four-lane level once the three-lane flow had ended,
+on a machine that also ran the bump study and CI:
+
+==================================================  ======================================================
+Command                                             Result
+==================================================  ======================================================
+make signoff SIGNOFF_RECORD=--release               SIGNOFF PASS, 29 passed, record 30 of 30; own checks
+                                                    pass; 5,830 s. Final DEF and synthesized netlist
+                                                    byte-equal to the ``--record`` run's
+make lorca_dfa4_1g25-signoff                        SIGNOFF PASS, 29 passed, record 30 of 30; own checks
+SIGNOFF_RECORD=--release                            pass; 7,972 s. Final DEF byte-equal to the
+                                                    ``--record`` run's
+make lorca_dfa4-signoff                             SIGNOFF PASS, 29 passed, record 30 of 30;
+SIGNOFF_RECORD=--release                            own checks pass;
+                                                    6,815 s. Final DEF and synthesized netlist
+                                                    byte-equal to the ``--record`` run's
+==================================================  ======================================================
+
+The hand-offs were made on the ``--record`` layouts, which the release run
+built again byte for byte; they were not repeated on the clone.
