@@ -1,5 +1,6 @@
 #!/bin/bash
-# gate_sim.sh FILES.f TOP LOG [PLUSARG..]: a netlist in four states from X, with zero-delay cell models
+# gate_sim.sh FILES.f TOP LOG [ARG..]: a netlist, or RTL that instantiates kit cells, in four states
+# from X, with zero-delay cell models
 set -uo pipefail
 
 files=$1

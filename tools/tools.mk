@@ -22,6 +22,9 @@ SIMULATE = $(SIM_EXE) sim
 # models, in four states from X, on at most SIM_THREADS threads
 SIM_THREADS ?= 2
 GATE_SIMULATE = SIM_EXE=$(SIM_EXE) SIM_THREADS=$(SIM_THREADS) tools/gate_sim.sh
+# RTL_SIMULATE FILES.f TOP LOG [ARG..]: the RTL, with the models of the kit
+# cells that it instantiates, run as a netlist is
+RTL_SIMULATE = $(GATE_SIMULATE)
 
 # EQUIVALENCE
 EQUIV_EXE ?= eqcheck
