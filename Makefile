@@ -693,6 +693,49 @@ xcheck-fault: gate-inputs
 	@grep -q "XCHECK FAIL: 1 outputs unknown" $(DFT_DIR)/fault/xcheck/sim.log
 	@echo "xcheck-fault: the register without its reset fails the check, as it must"
 
+# RTL TESTS
+# Directed tests beside the sign-off's bench, on the RTL at the level's
+# defines and clock period, with the kit cells that the RTL instantiates.
+# epoch-order: a stream's match report leaves before any result of the
+# stream two later on its tag, also where the last byte of the first stream
+# is all that its slot holds of that epoch (tests/epoch_order_tb.sv). Its
+# fault run plants one fault in a copy of the RTL (scripts/rtl_fault.py, a
+# fault of tests/faults/), and the test must fail on it.
+RTL_TEST_DIR := $(LEVEL_DIR)/rtl_tests
+RTL_TEST_RUN ?= $(RTL_TEST_DIR)
+RTL_TEST_FILES ?= $(RTL_FILES)
+
+.PHONY: epoch-order epoch-order-fault
+
+# RTL_TEST RUN,TESTBENCH,TOP,PREFIX,PASS: one testbench on the RTL, whose
+# report lines begin with PREFIX (lines of single cases with 'PREFIX case')
+# and whose last line is PASS on a pass
+define RTL_TEST
+	rm -rf $(RTL_TEST_RUN)/$(1)
+	mkdir -p $(RTL_TEST_RUN)/$(1)
+	cat $(GATE_CELLS) > $(RTL_TEST_RUN)/$(1)/files.f
+	printf '%s\n' $(SRAM_MODELS) $(RTL_TEST_FILES) $(BENCH_PACKAGES) $(2) >> $(RTL_TEST_RUN)/$(1)/files.f
+	@$(RTL_SIMULATE) $(RTL_TEST_RUN)/$(1)/files.f $(3) $(RTL_TEST_RUN)/$(1)/sim.log $(addprefix -D ,$(DEFINES)) \
+	  +period_ns=$(CLK_PERIOD_NS); status=$$?; \
+	  grep "^$(4) \|^ERROR" $(RTL_TEST_RUN)/$(1)/sim.log | grep -v "^$(4) case " | head -8; tail -n 2 $(RTL_TEST_RUN)/$(1)/sim.log; \
+	  test $$status = 0 && test "$$(tail -n 1 $(RTL_TEST_RUN)/$(1)/sim.log)" = "$(5)"
+endef
+
+epoch-order: $(GATE_CELLS)
+	$(call RTL_TEST,epoch_order,tests/epoch_order_tb.sv,epoch_order_tb,EPOCH,EPOCH ORDER PASS)
+
+# The fault: a slot's busy flag that a byte in the loop alone no longer sets
+# for its epoch (tests/faults/slot_busy_loop.fault).
+epoch-order-fault: $(GATE_CELLS)
+	rm -rf $(RTL_TEST_DIR)/fault
+	python3 scripts/rtl_fault.py tests/faults/slot_busy_loop.fault $(RTL_TEST_DIR)/fault/rtl $(RTL_FILES)
+	! $(MAKE) --no-print-directory epoch-order RTL_TEST_RUN=$(RTL_TEST_DIR)/fault \
+	  RTL_TEST_FILES="$$(cat $(RTL_TEST_DIR)/fault/rtl/files.txt)"
+	@grep -q "a result of stream [0-9]* on tag [0-9]* left before the report of stream [0-9]*" \
+	  $(RTL_TEST_DIR)/fault/epoch_order/sim.log
+	@grep -q "^EPOCH ORDER FAIL" $(RTL_TEST_DIR)/fault/epoch_order/sim.log
+	@echo "epoch-order-fault: the RTL whose busy flag leaves out a byte in the loop fails the test, as it must"
+
 # SIGN-OFF
 # The sign-off command judges what the targets above build. Each partial run
 # gets its own output folder, since a run empties its folder first.
@@ -869,16 +912,18 @@ power-breakdown:
 worst-paths:
 	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/full --output $(SIGNOFF_OUT)/worst_paths.rst
 
-# CI: the RTL checks run beside the flow through global placement, then the
-# equivalence proof of the placed netlist, the early constraint check, the
-# floorplan and spare checks, and the register map test on the placed netlist.
-# Routing and the sign-off run in make signoff.
+# CI: the RTL checks run beside the directed RTL tests and the flow through
+# global placement, then the equivalence proof of the placed netlist, the
+# early constraint check, the floorplan and spare checks, and the register map
+# test on the placed netlist. Routing and the sign-off run in make signoff.
 PLACE_NETLIST := $(BUILD)/place/lorca_dfa_sim.v
 ci:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/function.rc
 	@echo "ci: RTL checks started in the background, log in $(SIGNOFF_OUT)/function.log"
 	@( $(MAKE) --no-print-directory function > $(SIGNOFF_OUT)/function.log 2>&1; echo $$? > $(SIGNOFF_OUT)/function.rc ) &
+	$(MAKE) --no-print-directory epoch-order
+	$(if $(filter lorca_dfa,$(LEVEL)),$(MAKE) --no-print-directory epoch-order-fault)
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early

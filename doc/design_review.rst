@@ -148,7 +148,13 @@ Second review
      - A slot stays bound until every result and report of its stream has
        left, and a first beat is held at ingress while its slot holds anything
        of the epoch it would take.
-     - ``test=streams`` (three short streams with the match link stalled)
+     - ``test=streams`` (three short streams with the match link stalled);
+       ``make epoch-order`` (a first stream whose only accepting byte is its
+       last, so that this byte in the loop is all that its slot holds of its
+       epoch, in either epoch and with the third stream sent 0 to 60 cycles
+       after the second; in CI at every level), which fails on a copy of the
+       RTL whose busy flag a byte in the loop alone no longer sets (``make
+       epoch-order-fault``, in CI)
    * - S3
      - No mode timed the capture cycle with ``scan_mode`` = 1, so the bypass
        paths and the clock-mux branch into the APB flops went unchecked.
